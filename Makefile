@@ -387,6 +387,43 @@ signoff-top:
 	signoff run signoff/acq_top.toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/acq_top
 
 # ------------------------------------------------------------------------------
+# Record and release, after make signoff on the databases that it built
+# ------------------------------------------------------------------------------
+# The figures go into runs/signoff.csv, which a release compares with, so the
+# record comes first and in runs of its own. The top's record leaves out drc,
+# whose figure is not recorded and which takes about two hours there.
+RECORD_OUT        := build/record
+RELEASE_OUT       := build/release
+RECORD_TOP_CHECKS := lock design bench coverage mutants gatesim size equiv rtl structure crossings frozen \
+                     placement macros grid routing antenna power ir lvs corners parasitics slack clocks \
+                     electrical sdc constrained exceptions rebuilt levels goals faults record
+empty             :=
+comma             := ,
+space             := $(empty) $(empty)
+
+.PHONY: record-part record-top release release-part release-top
+record-part:
+	signoff run signoff/acq_part.toml -j $(SIGNOFF_THREADS) --record --out $(RECORD_OUT)/acq_part
+
+record-top:
+	signoff run signoff/acq_top.toml -j $(SIGNOFF_THREADS) --record --only $(subst $(space),$(comma),$(strip $(RECORD_TOP_CHECKS))) \
+	  --out $(RECORD_OUT)/acq_top
+
+release:
+	@failed=""; \
+	for step in release-part release-top; do \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "release: failed:$$failed"; exit 1; fi; \
+	echo "release: both levels passed"
+
+release-part:
+	signoff run signoff/acq_part.toml -j $(SIGNOFF_THREADS) --release --out $(RELEASE_OUT)/acq_part
+
+release-top:
+	signoff run signoff/acq_top.toml -j $(SIGNOFF_THREADS) --release --out $(RELEASE_OUT)/acq_top
+
+# ------------------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------------------
 # Function, coverage and mutants at both levels, the partition through global placement
@@ -432,4 +469,6 @@ help:
 	@echo "make handoff      hand-off files of both levels in build/handoff, read back"
 	@echo "make rules-report rules of both routed levels in build/rules/rules_report.txt"
 	@echo "make signoff      both levels to GDS, sign-off and the own checks"
+	@echo "make record-part, record-top  figures into runs/signoff.csv (after make signoff)"
+	@echo "make release     release bars of both levels (after the record)"
 	@echo "make ci           what CI runs"

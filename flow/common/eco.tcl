@@ -5,6 +5,13 @@
 
 source flow/common/antenna.tcl
 
+# Extracted parasitics of a stage, a SPEF for each corner
+proc read_extracted {stem corners} {
+  foreach corner $corners {
+    read_spef -corner $corner ${stem}_$corner.spef
+  }
+}
+
 # Master and location of every cell, by name
 proc cell_states {} {
   set states [dict create]
@@ -63,13 +70,35 @@ proc route_with_reserved_tracks {drc_report} {
   return [drt::detailed_route_num_drvs]
 }
 
-# One round: repair with the given margins on the extracted parasitics that
-# the caller has read, legalise, route again the nets of every new, resized
-# or moved cell, and route in detail. Antenna diodes follow in up to three
-# rounds of their own. Every cell may move at legalisation: locked
+# Legalise an edit made since the given cell states and release the wires of
+# every new, resized or moved cell's nets. Every cell may move: locked
 # neighbours keep the legaliser from honouring their padding (DPL-0033).
-# Returns the routing violations, the nets that break antenna rules, the
-# changed cells and the nets routed again.
+# Returns the changed cells and the released nets.
+proc legalise_edit {before} {
+  detailed_placement
+  check_placement -verbose
+  set changed [changed_cells $before]
+  set nets    [release_wires $changed]
+  global_route -end_incremental
+  return [list $changed $nets]
+}
+
+# Fill, route in detail and add antenna diodes in up to three rounds of their
+# own. Returns the routing violations, the nets that break antenna rules, the
+# antenna rounds and the cells and nets that the diodes moved or released.
+proc route_edit {drc_report antenna_report} {
+  filler_placement {sg13g2_fill_2 sg13g2_fill_1}
+  set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
+  set drc_count [route_with_reserved_tracks $drc_report]
+
+  # Rerouted nets can break antenna rules again
+  return [antenna_rounds $drc_count $drc_report $antenna_report legalised]
+}
+
+# One round: repair with the given margins on the extracted parasitics that
+# the caller has read, then legalise and route. Returns the routing
+# violations, the nets that break antenna rules, the changed cells and the
+# nets routed again.
 proc eco_round {setup_margin hold_margin drc_report antenna_report} {
   set before [cell_states]
 
@@ -81,19 +110,8 @@ proc eco_round {setup_margin hold_margin drc_report antenna_report} {
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 \
     -skip_buffering -skip_buffer_removal -skip_gate_cloning
   repair_timing -hold -hold_margin $hold_margin -setup_margin 0.0
-  detailed_placement
-  check_placement -verbose
-  set changed [changed_cells $before]
-  set nets    [release_wires $changed]
-  global_route -end_incremental
-
-  filler_placement {sg13g2_fill_2 sg13g2_fill_1}
-  set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
-  set drc_count [route_with_reserved_tracks $drc_report]
-
-  # Rerouted nets can break antenna rules again
-  lassign [antenna_rounds $drc_count $drc_report $antenna_report legalised] \
-    drc_count antenna_nets rounds moved released
+  lassign [legalise_edit $before] changed nets
+  lassign [route_edit $drc_report $antenna_report] drc_count antenna_nets rounds moved released
   lappend changed {*}$moved
   lappend nets    {*}$released
   return [list $drc_count $antenna_nets [llength [lsort -unique $changed]] [llength [lsort -unique $nets]]]

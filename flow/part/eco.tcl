@@ -12,9 +12,7 @@ set block [ord::get_db_block]
 set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
 
 # Extracted parasitics of the routed database, each corner with its factor
-foreach corner $corners {
-  read_spef -corner $corner $build/5_2_route_$corner.spef
-}
+read_extracted $build/5_2_route $corners
 
 # Routing and extraction take up to 0.1 ns of the hold margin that global
 # route left. The parasitics here are sign-off's, so a small margin serves.

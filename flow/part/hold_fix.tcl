@@ -12,9 +12,7 @@ set block [ord::get_db_block]
 set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
 
 # Extracted parasitics of the repaired database, each corner with its factor
-foreach corner $corners {
-  read_spef -corner $corner $build/5_3_eco_$corner.spef
-}
+read_extracted $build/5_3_eco $corners
 
 # ------------------------------------------------------------------------------
 # Buffers ahead of short endpoints
@@ -36,18 +34,9 @@ foreach path $short_paths {
     -buffer_name hold_fix_$buffers -net_name hold_fix_net_$buffers
   incr buffers
 }
-detailed_placement
-check_placement -verbose
-set changed [changed_cells $before]
-set nets    [release_wires $changed]
-global_route -end_incremental
-
-filler_placement {sg13g2_fill_2 sg13g2_fill_1}
-set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
+lassign [legalise_edit $before] changed nets
 set drc_report $build/reports/5_4_hold_drc.rpt
-set drc_count  [route_with_reserved_tracks $drc_report]
-lassign [antenna_rounds $drc_count $drc_report $build/reports/5_4_hold_antennas.rpt legalised] \
-  drc_count antenna_nets
+lassign [route_edit $drc_report $build/reports/5_4_hold_antennas.rpt] drc_count antenna_nets
 puts "hold_fix: $buffers buffers, [llength $changed] cells changed, [llength $nets] nets routed again"
 
 set result 5_4_hold

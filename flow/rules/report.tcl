@@ -143,21 +143,7 @@ if {$gcell_grid ne "NULL"} {
   set grid_y [$gcell_grid getGridY]
 }
 
-# Routing cells that a box in database units overlaps, as "i,j" keys
-proc box_cells {x1 y1 x2 y2} {
-  global grid_x grid_y
-  set cells {}
-  set i1 [expr {max(0, [lsearch -integer -sorted -bisect $grid_x $x1])}]
-  set i2 [expr {max(0, [lsearch -integer -sorted -bisect $grid_x [expr {max($x1, $x2 - 1)}]])}]
-  set j1 [expr {max(0, [lsearch -integer -sorted -bisect $grid_y $y1])}]
-  set j2 [expr {max(0, [lsearch -integer -sorted -bisect $grid_y [expr {max($y1, $y2 - 1)}]])}]
-  for {set i $i1} {$i <= $i2} {incr i} {
-    for {set j $j1} {$j <= $j2} {incr j} {
-      lappend cells $i,$j
-    }
-  }
-  return $cells
-}
+source flow/common/routing_cells.tcl
 
 proc trunk_check {net shapes} {
   global dbu gcell_grid trunk_hits low_length access_shapes access_length via_reach
@@ -169,7 +155,7 @@ proc trunk_check {net shapes} {
     lappend pin_boxes [list [expr {[$box xMin] - $access}] [expr {[$box yMin] - $access}] \
       [expr {[$box xMax] + $access}] [expr {[$box yMax] + $access}]]
     if {$gcell_grid ne "NULL"} {
-      foreach cell [box_cells [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {
+      foreach cell [routing_cells [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {
         dict set pin_cells $cell 1
       }
     }
@@ -183,7 +169,7 @@ proc trunk_check {net shapes} {
     if {$gcell_grid ne "NULL"} {
       set mid_x [expr {($x1 + $x2) / 2}]
       set mid_y [expr {($y1 + $y2) / 2}]
-      foreach cell [box_cells [expr {min($x1 + $via_reach, $mid_x)}] [expr {min($y1 + $via_reach, $mid_y)}] \
+      foreach cell [routing_cells [expr {min($x1 + $via_reach, $mid_x)}] [expr {min($y1 + $via_reach, $mid_y)}] \
                               [expr {max($x2 - $via_reach, $mid_x + 1)}] [expr {max($y2 - $via_reach, $mid_y + 1)}]] {
         if {![dict exists $pin_cells $cell]} {
           set inside 0

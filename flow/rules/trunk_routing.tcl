@@ -17,6 +17,7 @@
 # Metal4 and Metal5, reaching the cells' Metal1 pins by via stacks. The
 # signal nets are routed after them around their wire.
 source flow/rules/clock_nets.tcl
+source flow/common/routing_cells.tcl
 
 set tech       [ord::get_db_tech]
 set dbu        [$tech getDbUnitsPerMicron]
@@ -24,23 +25,14 @@ set gcell_grid [$block getGCellGrid]
 set grid_x     [$gcell_grid getGridX]
 set grid_y     [$gcell_grid getGridY]
 
-# Routing cells that a box overlaps, as {x1 y1 x2 y2} boxes
-proc routing_cells {x1 y1 x2 y2} {
+# Box of a routing cell, by its "i,j" key
+proc cell_box {cell} {
   global grid_x grid_y block
-  set die   [$block getDieArea]
-  set cells {}
-  set i1 [expr {max(0, [lsearch -integer -sorted -bisect $grid_x $x1])}]
-  set i2 [expr {max(0, [lsearch -integer -sorted -bisect $grid_x [expr {max($x1, $x2 - 1)}]])}]
-  set j1 [expr {max(0, [lsearch -integer -sorted -bisect $grid_y $y1])}]
-  set j2 [expr {max(0, [lsearch -integer -sorted -bisect $grid_y [expr {max($y1, $y2 - 1)}]])}]
-  for {set i $i1} {$i <= $i2} {incr i} {
-    for {set j $j1} {$j <= $j2} {incr j} {
-      set cell_x2 [expr {$i + 1 < [llength $grid_x] ? [lindex $grid_x [expr {$i + 1}]] : [$die xMax]}]
-      set cell_y2 [expr {$j + 1 < [llength $grid_y] ? [lindex $grid_y [expr {$j + 1}]] : [$die yMax]}]
-      lappend cells [list [lindex $grid_x $i] [lindex $grid_y $j] $cell_x2 $cell_y2]
-    }
-  }
-  return $cells
+  lassign [split $cell ,] i j
+  set die [$block getDieArea]
+  set x2  [expr {$i + 1 < [llength $grid_x] ? [lindex $grid_x [expr {$i + 1}]] : [$die xMax]}]
+  set y2  [expr {$j + 1 < [llength $grid_y] ? [lindex $grid_y [expr {$j + 1}]] : [$die yMax]}]
+  return [list [lindex $grid_x $i] [lindex $grid_y $j] $x2 $y2]
 }
 
 # A guide names the layer that it joins by a via, its own for a wire
@@ -98,12 +90,12 @@ dict for {name present} $trunks {
   # been its only link between the pin and the clock layers
   foreach cell [dict keys $pin_cells] {
     foreach {layer via_layer} {Metal1 Metal2 Metal2 Metal3 Metal3 Metal4} {
-      add_guide $net $layer $via_layer $cell
+      add_guide $net $layer $via_layer [cell_box $cell]
     }
   }
   foreach cell [concat [dict keys $stack_cells] [dict keys $pin_cells]] {
-    add_guide $net Metal4 Metal5 $cell
-    add_guide $net Metal5 Metal5 $cell
+    add_guide $net Metal4 Metal5 [cell_box $cell]
+    add_guide $net Metal5 Metal5 [cell_box $cell]
   }
 }
 

@@ -26,9 +26,7 @@ set block [ord::get_db_block]
 # the parasitics come from a session of their own (extract.tcl)
 proc read_parasitics {} {
   global top_build from
-  foreach corner {slow fast} {
-    read_spef -corner $corner $top_build/${from}_$corner.spef
-  }
+  read_extracted $top_build/$from {slow fast}
 }
 read_parasitics
 
@@ -81,11 +79,7 @@ if {$repair_setup} {
 }
 repair_timing -hold  -hold_margin  $hold_margin -setup_margin 0.0
 set repaired_slack [slack_line]
-detailed_placement
-check_placement -verbose
-set changed [changed_cells $before]
-set nets    [release_wires $changed]
-global_route -end_incremental
+lassign [legalise_edit $before] changed nets
 
 # The resizer estimates no parasitics of its own on top of the SPEF (EST-0027),
 # so it took the nets that it built as unloaded: a fanout buffer of one
@@ -96,21 +90,14 @@ global_route -end_incremental
 estimate_parasitics -placement
 global_route -start_incremental
 repair_design -slew_margin 60 -cap_margin 40
-detailed_placement
-check_placement -verbose
-set changed [changed_cells $before]
-set nets    [release_wires $changed]
-global_route -end_incremental
+lassign [legalise_edit $before] changed nets
 
 # ------------------------------------------------------------------------------
 # Detailed routing and antenna diodes
 # ------------------------------------------------------------------------------
 # As in the shared round (flow/common/eco.tcl)
-filler_placement {sg13g2_fill_2 sg13g2_fill_1}
-set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
 set drc_report $top_build/reports/${to}_drc.rpt
-set drc_count [route_with_reserved_tracks $drc_report]
-lassign [antenna_rounds $drc_count $drc_report $top_build/reports/${to}_antennas.rpt legalised] \
+lassign [route_edit $drc_report $top_build/reports/${to}_antennas.rpt] \
   drc_count antenna_nets antenna_rounds moved released
 lappend changed {*}$moved
 lappend nets    {*}$released

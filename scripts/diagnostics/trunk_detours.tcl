@@ -35,20 +35,7 @@ if {$gcell_grid eq "NULL"} {
 set grid_x [$gcell_grid getGridX]
 set grid_y [$gcell_grid getGridY]
 
-proc box_cells {x1 y1 x2 y2} {
-  global grid_x grid_y
-  set cells {}
-  set i1 [expr {max(0, [lsearch -integer -sorted -bisect $grid_x $x1])}]
-  set i2 [expr {max(0, [lsearch -integer -sorted -bisect $grid_x [expr {max($x1, $x2 - 1)}]])}]
-  set j1 [expr {max(0, [lsearch -integer -sorted -bisect $grid_y $y1])}]
-  set j2 [expr {max(0, [lsearch -integer -sorted -bisect $grid_y [expr {max($y1, $y2 - 1)}]])}]
-  for {set i $i1} {$i <= $i2} {incr i} {
-    for {set j $j1} {$j <= $j2} {incr j} {
-      lappend cells $i,$j
-    }
-  }
-  return $cells
-}
+source flow/common/routing_cells.tcl
 
 # Wire segments of a net as {layer x1 y1 x2 y2}
 set path_iterator [odb::dbWirePathItr]
@@ -108,7 +95,7 @@ dict for {name present} $trunks {
   foreach term [concat [$net getITerms] [$net getBTerms]] {
     set box [$term getBBox]
     lappend pins $box
-    foreach cell [box_cells [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {
+    foreach cell [routing_cells [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {
       dict set pin_cells $cell 1
     }
   }
@@ -122,7 +109,7 @@ dict for {name present} $trunks {
     set mid_x [expr {($x1 + $x2) / 2}]
     set mid_y [expr {($y1 + $y2) / 2}]
     set inside 1
-    foreach cell [box_cells [expr {min($x1 + $reach, $mid_x)}] [expr {min($y1 + $reach, $mid_y)}] \
+    foreach cell [routing_cells [expr {min($x1 + $reach, $mid_x)}] [expr {min($y1 + $reach, $mid_y)}] \
                             [expr {max($x2 - $reach, $mid_x + 1)}] [expr {max($y2 - $reach, $mid_y + 1)}]] {
       if {![dict exists $pin_cells $cell]} {
         set inside 0

@@ -19,20 +19,7 @@ mkdir -p "$out"
 check="scripts/checks/guard.sh check_abstract_top openroad -python -no_splash -exit -threads 4 scripts/checks/check_abstract_top.py"
 missed=0
 
-expect_fail() {
-  local label=$1 miss=$2
-  shift 2
-  local log="$out/$label.log"
-  if "$@" > "$log" 2>&1; then
-    echo "MISSED $label: the check passed"
-    missed=$((missed + 1))
-  elif ! grep -q "^FAIL $miss" "$log"; then
-    echo "MISSED $label: no 'FAIL $miss' line"
-    missed=$((missed + 1))
-  else
-    echo "caught $label: $(grep -m 1 "^FAIL $miss" "$log")"
-  fi
-}
+source tests/checks/expect_fail.sh
 
 rm -rf "$out/damaged"
 python3 tests/checks/damage_abstract_top.py "$lef" "$rules" "$out/damaged" > "$out/damage.log" 2>&1 \

@@ -12,20 +12,8 @@ placed_db=${2:-build/part/3_place.odb}
 mkdir -p "$out"
 missed=0
 
-expect_fail() {
-  local label=$1 miss=$2
-  shift 2
-  local log="$out/$label.log"
-  if scripts/checks/guard.sh check_clock "$@" > "$log" 2>&1; then
-    echo "MISSED $label: the check passed"
-    missed=$((missed + 1))
-  elif ! grep -q "^FAIL $miss" "$log"; then
-    echo "MISSED $label: no 'FAIL $miss' line"
-    missed=$((missed + 1))
-  else
-    echo "caught $label: $(grep -m 1 "^FAIL $miss" "$log")"
-  fi
-}
+guard="scripts/checks/guard.sh check_clock"
+source tests/checks/expect_fail.sh
 
 # ------------------------------------------------------------------------------
 # A sink twelve delay cells late, and a database without a tree

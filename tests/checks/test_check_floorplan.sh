@@ -13,21 +13,7 @@ mkdir -p "$out"
 check="scripts/checks/guard.sh check_floorplan openroad -python -no_splash -exit scripts/checks/check_floorplan.py"
 missed=0
 
-# Requires a non-zero exit and the named FAIL line
-expect_fail() {
-  local label=$1 miss=$2
-  shift 2
-  local log="$out/$label.log"
-  if "$@" > "$log" 2>&1; then
-    echo "MISSED $label: the check passed"
-    missed=$((missed + 1))
-  elif ! grep -q "^FAIL $miss" "$log"; then
-    echo "MISSED $label: no 'FAIL $miss' line"
-    missed=$((missed + 1))
-  else
-    echo "caught $label: $(grep -m 1 "^FAIL $miss" "$log")"
-  fi
-}
+source tests/checks/expect_fail.sh
 
 # ------------------------------------------------------------------------------
 # Damaged databases

@@ -12,20 +12,7 @@ mkdir -p "$out"
 check="scripts/checks/guard.sh check_tm2 openroad -python -no_splash -exit scripts/checks/check_tm2.py"
 missed=0
 
-expect_fail() {
-  local label=$1 miss=$2
-  shift 2
-  local log="$out/$label.log"
-  if "$@" > "$log" 2>&1; then
-    echo "MISSED $label: the check passed"
-    missed=$((missed + 1))
-  elif ! grep -q "^FAIL $miss" "$log"; then
-    echo "MISSED $label: no 'FAIL $miss' line"
-    missed=$((missed + 1))
-  else
-    echo "caught $label: $(grep -m 1 "^FAIL $miss" "$log")"
-  fi
-}
+source tests/checks/expect_fail.sh
 
 openroad -python -no_splash -exit tests/checks/damage_tm2.py "$part_db" "$out" > "$out/damage.log" 2>&1 \
   || { tail -n 20 "$out/damage.log"; echo "FAIL damage"; exit 1; }

@@ -12,20 +12,8 @@ top_db=${2:-build/top/placed.odb}
 mkdir -p "$out"
 missed=0
 
-expect_fail() {
-  local label=$1 miss=$2
-  shift 2
-  local log="$out/$label.log"
-  if scripts/checks/guard.sh flat_timing "$@" > "$log" 2>&1; then
-    echo "MISSED $label: the check passed"
-    missed=$((missed + 1))
-  elif ! grep -q "^FAIL $miss" "$log"; then
-    echo "MISSED $label: no 'FAIL $miss' line"
-    missed=$((missed + 1))
-  else
-    echo "caught $label: $(grep -m 1 "^FAIL $miss" "$log")"
-  fi
-}
+guard="scripts/checks/guard.sh flat_timing"
+source tests/checks/expect_fail.sh
 
 # Views of the placed levels: no clock tree, so the slack is far below zero
 for level in part top; do

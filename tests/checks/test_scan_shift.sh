@@ -11,20 +11,8 @@ part_db=${1:-build/part/3_place.odb}
 mkdir -p "$out"
 missed=0
 
-expect_fail() {
-  local label=$1 miss=$2
-  shift 2
-  local log="$out/$label.log"
-  if scripts/checks/guard.sh scan_shift "$@" > "$log" 2>&1; then
-    echo "MISSED $label: the check passed"
-    missed=$((missed + 1))
-  elif ! grep -q "^FAIL $miss" "$log"; then
-    echo "MISSED $label: no 'FAIL $miss' line"
-    missed=$((missed + 1))
-  else
-    echo "caught $label: $(grep -m 1 "^FAIL $miss" "$log")"
-  fi
-}
+guard="scripts/checks/guard.sh scan_shift"
+source tests/checks/expect_fail.sh
 
 rm -rf "$out/databases"
 openroad -python -no_splash -exit tests/checks/damage_scan.py "$part_db" "$out/databases" \

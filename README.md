@@ -85,6 +85,8 @@ with an empty HOME at commit `6d94c29`. Other targets:
 | Target | What it does |
 |---|---|
 | `make signoff` | both levels from synthesis to GDS (the partition's views copied into views/acq_part before the top starts), `signoff run` on each, then every own check |
+| `make record-part`, `make record-top` | after `make signoff`, the figures of each level into runs/signoff.csv (`signoff run --record`; the top's run leaves out drc, whose figure is not recorded) |
+| `make release` | after the record, `signoff run --release` on both levels |
 | `make handoff` | the hand-off views of both levels, read back by their tools (section "Hand-off") |
 | `make rules-report` | the manufacturability rules report of both routed databases, one page |
 | `make pipeline-checks` | reference latency and pointer loop assertions, bound into the top-level bench |
