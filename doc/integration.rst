@@ -8,16 +8,17 @@ Acquisition bank: integration
 The acquisition bank is placed in the chip as one hard block, ``acq_top``. It holds four
 instances of the hardened partition ``acq_part`` and the four ring SRAMs, and its function,
 ports and registers are specified in ``doc/plan.rst`` and ``doc/interface.rst``. Both levels
-were built and signed off in run R18, in which one ``make signoff`` built commit ``6d94c29`` from
-a clean clone. The sign-off command gave SIGNOFF PASS at each level, with 31 checks passed, and
-every check of the project passed except rule 2 of the rules report at both levels (open
-item 1). Every measured figure below names the run that gave it, and the runs are recorded in
-``runs/``.
+were built and signed off in run R21, the run of release 1.0, in which one ``make signoff`` built
+commit ``f2f42b3`` from a clean clone. The sign-off command gave SIGNOFF PASS at each level, with
+31 checks passed, and passed again at the release bars (``make release``). Every check of the
+project passed except rule 2 of the rules report at both levels (open item 1). R21's final
+databases equal those of run R20 byte for byte. Every measured figure below names the run that
+gave it, and the runs are recorded in ``runs/``.
 
 ``make handoff`` writes the views of each level into ``build/handoff/acq_top`` and
-``build/handoff/acq_part``. The table lists them. The views there were written from R18's
-databases, and the top's abstract by ``flow/top/abstract.tcl`` as of commit ``635efcf``. Every
-figure below that the abstract gives was read from that abstract.
+``build/handoff/acq_part``. The table lists them. The views there were written from R21's
+databases at commit ``f2f42b3``. Every figure below that the abstract gives was read from that
+abstract.
 
 .. list-table::
    :header-rows: 1
@@ -92,7 +93,7 @@ reserved Metal4 track grid (section 4).
 2.2 Parts inside the outline
 ----------------------------
 
-The table places the partitions and the ring banks as the R18 database holds them. It locates
+The table places the partitions and the ring banks as the R21 database holds them. It locates
 the SRAM columns that block reserved tracks (section 4).
 
 .. list-table::
@@ -169,12 +170,12 @@ odd Metal4 tracks are never reserved. The supply pins are on TopMetal1 (section 
 Neither ``acq_top.lef`` nor ``acq_part.lef`` declares an antenna gate or diffusion area for any
 pin. Inside the block, every top net that ends on a partition input gets an ``sg13g2_antennanp``
 diode beside the partition pin, and every net from a partition output gets one beside each gate
-input that it drives (``flow/top/global_route.tcl``), 544 diodes in all (R18). The top's own
-nets are then repaired with the same diode after global and after detailed routing, and R18's
+input that it drives (``flow/top/global_route.tcl``), 544 diodes in all (R21). The top's own
+nets are then repaired with the same diode after global and after detailed routing, and R21's
 sign-off found no antenna violation. No diode is added at the block's own pins for the chip's
 wire. The chip's antenna check must therefore treat every pin of the block as one with no
 declared area. A check on the abstract alone finds no gate behind an input pin, so it judges the
-chip's wire to that pin against no gate of the block (open item 6).
+chip's wire to that pin against no gate of the block (open item 4).
 
 2.4 Layers and areas left to the chip
 -------------------------------------
@@ -200,7 +201,7 @@ table gives what the chip may use over the L and in the notch.
      - the block's supply straps, every one a supply pin (section 3.2), obstructed between them
      - the chip's
    * - TopMetal2
-     - the chip's, the block has no shape on it (R18, ``check-tm2``)
+     - the chip's, the block has no shape on it (R21, ``check-tm2``)
      - the chip's
    * - rows and cells
      - the block's
@@ -245,14 +246,14 @@ each edge of the outline.
      - none
      - the core steps at x = 2,093.76, so rows reach the edge
 
-In the R18 database the top's cells reach x = 2,093.76 north of the notch's south edge and
+In the R21 database the top's cells reach x = 2,093.76 north of the notch's south edge and
 y = 1,043.28 east of its west edge.
 
 The abstract obstructs Metal1 to Metal5 over the whole L. It leaves open only each signal pin
 with its layer's spacing around it, and on Metal4 the clearance band of each reserved track that
 runs clear over the full height (section 4.3). The table gives the area that the abstract leaves
 open beyond these, out of the 6,575,746 um2 of the outline, as the abstract check
-(``scripts/checks/check_abstract_top.py``) read it from the abstract written from R18's database.
+(``scripts/checks/check_abstract_top.py``) read it from the abstract written from R21's database.
 
 .. list-table::
    :header-rows: 1
@@ -351,11 +352,11 @@ them (84 shapes of VDD, 83 of VSS).
      - 0 to 2,093.76, and 0 to 1,045.24
 
 ``make check-abstract-top`` fails if a strap of the pattern is not pin over its whole length or
-lies under a TopMetal1 obstruction. It passed on the abstract written from R18's database.
+lies under a TopMetal1 obstruction. It passed on the abstract written from R21's database.
 
-R18's static IR analysis placed its ideal supplies on the supply pin shapes of the R18 database,
+R21's static IR analysis placed its ideal supplies on the supply pin shapes of the R21 database,
 98 of VDD and 99 of VSS over the spine, the top block and the two channel straps, from y = 929.25
-on VDD and 929.38 on VSS. The drop of section 3.4 is therefore R18's figure for a chip that feeds
+on VDD and 929.38 on VSS. The drop of section 3.4 is therefore R21's figure for a chip that feeds
 the block on those shapes, which all lie within the pins above.
 
 3.3 Grid inside the block
@@ -397,8 +398,8 @@ the figures, in percent of 1.20 V.
    :widths: 12 26 26 36
 
    * - Rail
-     - Partition, R18 (limit 2.0%)
-     - Top, R18 (limit 1.0%)
+     - Partition, R21 (limit 2.0%)
+     - Top, R21 (limit 1.0%)
      - Both levels
    * - VDD
      - 0.092% (1.11 mV)
@@ -413,7 +414,7 @@ The requirements share the 3% out between the levels, and the plan gives all of 
 partition and the top. Neither gives the chip's own grid a share. Taken at their measured values,
 the two levels leave 3 - 0.371 = 2.629% on VDD and 3 - 0.413 = 2.587% on VSS for the chip's drop
 up to the block's supply pins. The chip's share is a budget that the chip's integration must
-settle (open item 4).
+settle (open item 2).
 
 4 Reserved Metal4 tracks
 ========================
@@ -440,8 +441,8 @@ outline. The table gives the reports of the signed-off databases.
    :widths: 52 24 24
 
    * - Figure
-     - Partition, R18
-     - Top, R18
+     - Partition, R21
+     - Top, R21
    * - reserved tracks
      - 716
      - 2,182
@@ -492,14 +493,14 @@ The top's abstract leaves open the clearance band of each reserved track that th
 clear over the outline's full height, which beneath the notch ends at the notch's south edge. It
 obstructs Metal4 everywhere else. A track that is clear over only part of the height is obstructed
 whole, so that no open stretch leads the chip's nets into the block and ends there. The table
-gives the tracks open in the abstract written from R18's database.
+gives the tracks open in the abstract written from R21's database.
 
 .. list-table::
    :header-rows: 1
    :widths: 52 48
 
    * - Figure
-     - Top, R18 database
+     - Top, R21 database
    * - open over the full height of the outline
      - 860, the clear count of the rules report
    * - open from the notch's south edge to the block's south edge
@@ -562,23 +563,23 @@ figures at the slow, typical and fast corners.
      - Slow
      - Typical
      - Fast
-   * - ``core_clk`` insertion delay, flat across both levels (limit 5.1 ns), R18
+   * - ``core_clk`` insertion delay, flat across both levels (limit 5.1 ns), R21
      - 2.305 ns
      - 1.501 ns
      - 1.064 ns
-   * - ``core_clk`` skew, flat across both levels (limit 0.7 ns), R18
+   * - ``core_clk`` skew, flat across both levels (limit 0.7 ns), R21
      - 0.263 ns
      - 0.173 ns
      - 0.158 ns
-   * - mean ``core_clk`` arrival at the port registers, R18
+   * - mean ``core_clk`` arrival at the port registers, R21
      - 2.115 ns
      - 1.363 ns
      - 0.945 ns
-   * - mean ``apb_pclk`` arrival at the port registers, R18
+   * - mean ``apb_pclk`` arrival at the port registers, R21
      - 0.493 ns
      - 0.315 ns
      - 0.215 ns
-   * - mean ``fe_clk`` arrival at the port registers, R18
+   * - mean ``fe_clk`` arrival at the port registers, R21
      - 0.311 ns
      - 0.198 ns
      - 0.135 ns
@@ -637,7 +638,7 @@ The block was signed off on the following conditions at its pins.
 Every constraint file of both levels, in both modes, sets 0.26 ns setup and 0.05 ns hold
 uncertainty on every clock, with no comment, and the requirements give the same two figures. No
 source splits them between the chip's jitter and a margin for skew, so the chip must confirm that
-its jitter at the pins fits within them (open item 5).
+its jitter at the pins fits within them (open item 3).
 
 6 Port timing budgets
 =====================
@@ -749,7 +750,7 @@ In the shift mode every clock runs at 40 ns, and every port gets a quarter of th
 
 The detection link is the block's tightest functional interface, at 3.5 ns on each side. The
 hand-off timing models give its arcs from the ``core_clk`` pin, the block's clock tree included.
-The table gives them at a load of 1 fF, from the models written from R18's database.
+The table gives them at a load of 1 fF, from the models written from R21's database.
 
 .. list-table::
    :header-rows: 1
@@ -793,7 +794,7 @@ partition's reset synchroniser and is bounded to 8.0 ns.
 
 The block is full scan. Chains never mix clock domains and never end on a synchroniser's first
 stage. The top wires each partition's two chains straight to its pins. The table gives the
-chains and their lengths, from the scan stitching of R18's partition and of R18's top
+chains and their lengths, from the scan stitching of R21's partition and of R21's top
 placement.
 
 .. list-table::
@@ -838,7 +839,7 @@ clock runs at 25 MHz. ``scan_mode`` bypasses the reset synchronisers and is the 
 every clock gate, and ``scan_en`` holds every flop on its scan input. Sign-off covers two modes,
 functional and shift, so a capture cycle with ``scan_mode`` at 1 and ``scan_en`` at 0 is not a
 constrained mode. ``make check-scan-top`` shifted a pattern through every chain of the placed top
-and partitions in 2,922 cycles (R18).
+and partitions in 2,922 cycles (R21).
 
 8 Views the figures rest on
 ===========================
@@ -856,36 +857,36 @@ rests on. A figure that rests on a typical-only or an abstract view is an estima
      - Standing
    * - SRAM LEF
      - placement, routing and the reserved track counts of section 4 (276 and 440 in the
-       partition, 860 and 1,322 in the top, R18)
+       partition, 860 and 1,322 in the top, R21)
      - estimate: the abstract obstructs Metal4 over the whole macro
    * - SRAM Liberty, slow 1.08 V 125 C
      - setup: the partition's +1.161 ns, whose worst path is a window bank read into its
-       capture register (R18)
+       capture register (R21)
      - characterised corner
    * - SRAM Liberty, fast 1.32 V -55 C
-     - hold: the partition's +0.018 ns and the flat +0.018 ns (R18), whose worst path ends at a
+     - hold: the partition's +0.036 ns and the flat +0.036 ns (R21), whose worst path ends at a
        window bank's data input
      - characterised at -55 C, against -40 C for the standard cells of the same corner
    * - SRAM Liberty, typical 1.20 V 25 C
      - power on the workload (section 9) and the static IR drop computed from it (section 3.4)
      - estimate: typical corner only
    * - SRAM GDS
-     - DRC clean (R18)
+     - DRC clean (R21)
      - estimate: DRC reads the SRAMs as black boxes, and density was not checked
    * - SRAM at LVS
-     - LVS clean (R18)
+     - LVS clean (R21)
      - estimate: the SRAMs are black boxes, checked at their edges
    * - SRAM Verilog model
-     - bench and gate-level simulation (R18)
+     - bench and gate-level simulation (R21)
      - behavioural model, which sign-off's macro check found consistent with the LEF
    * - extraction rules
      - every slow and fast figure
      - estimate: nominal rules only, slow and fast taken as 1.12 and 0.88 times the nominal
        capacitance
    * - partition timing models
-     - the top's sign-off slack, setup +0.221 ns and hold +0.056 ns (R18), which times
+     - the top's sign-off slack, setup +0.301 ns and hold +0.056 ns (R21), which times
        ``acq_part`` through them
-     - abstract: flat timing over both levels reads setup +0.221 ns and hold +0.018 ns (R18)
+     - abstract: flat timing over both levels reads setup +0.301 ns and hold +0.036 ns (R21)
 
 9 Power on the workload
 =======================
@@ -900,8 +901,8 @@ table gives them.
    :widths: 44 28 28
 
    * - Figure
-     - Partition, R18
-     - Top, R18
+     - Partition, R21
+     - Top, R21
    * - total
      - 26.27 mW
      - 125.32 mW
@@ -938,32 +939,20 @@ The table gives every open item that touches integration, with its figure.
      - Status
    * - 1
      - Rule 2, clock trunks on Metal4 and Metal5 only
-     - partition 10 shapes (51.44 um) and top 32 shapes (98.47 um) below Metal4 (R18), on
+     - partition 10 shapes (51.44 um) and top 32 shapes (98.47 um) below Metal4 (R21), on
        trunks whose pins lie beside reserved tracks, after three attempts in R17
-     - fails: ``make signoff`` failed on this rule alone at both levels in R18
+     - fails: ``make signoff`` failed on this rule alone at both levels in R21
    * - 2
-     - Hold margin at the fast corner
-     - +0.018 ns flat over both levels and in the partition (R18), at a window bank's data
-       input. The hold buffers in the flow since commit ``31407e3`` read +0.036 ns on R18's
-       partition (R19).
-     - passes, thin: the fix has not been built from a clean clone
-   * - 3
-     - Setup margin of the top at the slow corner
-     - +0.221 ns (R18, against +0.288 ns in R16), from the register bridge's address register to
-       the register file's enables. The setup repair in the top's third round, in the flow since
-       commit ``31407e3``, read +0.301 ns on R18's databases (R19).
-     - passes: the fix has not been built from a clean clone
-   * - 4
      - The chip's share of the 3% static IR drop at the block's supply pins
      - none given by the requirements or the plan, 2.629% on VDD and 2.587% on VSS left by the
-       measured drops of R18 (section 3.4)
+       measured drops of R21 (section 3.4)
      - open: a budget for the chip's integration to settle
-   * - 5
+   * - 3
      - The share of the clock uncertainty left to the chip's jitter
      - 0.26 ns setup and 0.05 ns hold on every clock, with no split between jitter and skew margin
        (section 5.3)
      - open: for the chip to confirm
-   * - 6
+   * - 4
      - The abstracts carry no antenna data for the block's pins
      - no antenna gate or diffusion area in ``acq_top.lef`` or ``acq_part.lef``, diodes at the
        partition edges inside the block (section 2.3)

@@ -11,7 +11,8 @@ the clock tree uses ideal clocks. Hold before the tree is shown before any hold 
 means the stage did not produce that figure. Area is standard-cell area without the SRAMs, given
 for the partition. From R9 on, slack is sign-off's where a sign-off run read it, and the flow's
 otherwise. RTL freeze (plan, section 13) falls at the end of this first full pass: R11 and R16
-are its partition and top. R18 rebuilt both levels from a clean clone with one ``make signoff``.
+are its partition and top. R18 rebuilt both levels from a clean clone with one ``make signoff``,
+and R21 did so again for release 1.0.
 
 .. list-table::
    :header-rows: 1
@@ -247,6 +248,26 @@ are its partition and top. R18 rebuilt both levels from a clean clone with one `
      - 0
      - \-
      - `R20 <r20_repair_build.rst>`_
+   * - R21
+     - acq_part
+     - release 1.0, SIGNOFF PASS, release bars passed
+     - +1.161
+     - 0
+     - +0.036
+     - 0
+     - 0
+     - 467,310
+     - `R21 <r21_release.rst>`_
+   * - R21
+     - acq_top
+     - release 1.0, SIGNOFF PASS, release bars passed
+     - +0.301
+     - 0
+     - +0.056
+     - 0
+     - 0
+     - \-
+     - `R21 <r21_release.rst>`_
 
 2. Figures that are not runs
 ============================

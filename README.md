@@ -12,57 +12,59 @@ registers are in [doc/interface.rst](doc/interface.rst), the review findings are
 
 ![Top level after routing](doc/images/acq_top_routed.png)
 
-The picture shows the routed top of run R18: the north-east quarter is the notch left for the
-receive converter, u_part1 to u_part3 form the south row, u_part0 sits north-west, and the top's
-own logic fills the spine and the top block with its four ring banks. The routed partition is in
+The picture shows the routed top of run R21, as its final stage (flow/top/final.tcl) draws it: the
+north-east quarter is the notch left for the receive converter, u_part1 to u_part3 form the south
+row, u_part0 sits north-west, and the top's own logic fills the spine and the top block with its
+four ring banks. The routed partition, drawn by flow/part/final.tcl, is in
 [doc/images/acq_part_routed.png](doc/images/acq_part_routed.png).
 
-**Status.** Run R18 built both levels from a clean clone of commit `6d94c29` with one
-`make signoff`, end to end. `signoff run` ends in SIGNOFF PASS for the partition and for the top
-(31 checks each, DRC and LVS included). The project's manufacturability report passes rules 1 and 3 and fails
-rule 2 (clock trunks below Metal4) at both levels, on fewer trunks than before; neither level is
-signed off under the manufacturability rules (section "Open items").
+**Status.** Release 1.0 is run R21: one `make signoff`, end to end, built both levels from a
+clean clone of commit `f2f42b3`, and `make release` then ran the release bars on its databases.
+`signoff run` ends in SIGNOFF PASS for the partition and for the top (31 checks each, DRC and LVS
+included), under the release bars too. The project's manufacturability report passes rules 1
+and 3 and fails rule 2 (clock trunks below Metal4) at both levels, so neither level is signed off
+under the manufacturability rules (section "Open items").
 
 **RTL freeze.** The RTL is frozen at the end of the first full pass (plan, section 13), with the
 outline of plan section 9.5: partition 1,372.80 x 922.32 um, top 4,187.52 x 2,093.76 um with the
-north-east quarter notched. R18 built the frozen RTL (partition checksum `5d718be7bcf2`).
+north-east quarter notched. R21 built the frozen RTL (partition checksum `5d718be7bcf2`).
 
 ## Targets and results
 
-Every figure below comes from run R18 (commit `6d94c29`) unless the table names another run; the
+Every figure below comes from run R21 (commit `f2f42b3`) unless the table names another run; the
 runs are recorded in [runs/](runs/README.rst). Setup is at the slow corner (1.08 V, 125 C) and hold
 at the worst corner, both from sign-off.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup | 8.695 ns, 0.26 ns uncertainty, 5% OCV | partition +1.161 ns, top +0.221 ns; flat over both levels +0.221 ns | R18 |
-| Hold at every corner, 0.05 ns uncertainty | 0 ns | partition +0.018 ns, top +0.056 ns; flat +0.018 ns | R18 |
-| Whole sweep, window copy to last map write | 264,500 cycles | 262,682 cycles | R18 (bench `+test=workload`) |
+| Core clock, setup | 8.695 ns, 0.26 ns uncertainty, 5% OCV | partition +1.161 ns, top +0.301 ns; flat over both levels +0.301 ns | R21 |
+| Hold at every corner, 0.05 ns uncertainty | 0 ns | partition +0.036 ns, top +0.056 ns; flat +0.036 ns | R21 |
+| Whole sweep, window copy to last map write | 264,500 cycles | 262,682 cycles | R21 (bench `+test=workload`) |
 | Reference latency, generator to lane operands | 5 cycles | 4 in each of the four partitions | `make pipeline-checks` |
 | Pointer update and bank select | one cycle | a loop of 1 cycle over 73,980 cycles (test alignment) | `make pipeline-checks` |
-| Partition utilization (cells over core less SRAMs), routed | 48 to 52% | 49.8% | R18 |
-| Outline (frozen goals) | partition 1,266,200 um2, top 8,767,700 um2 | 1,266,161 um2 and 8,767,662 um2 | R18 |
-| Plain channels between partitions | 25 um | 24.96 um | R18 |
-| Core insertion delay, flat | 5.1 ns | 2.305 ns | R18 |
-| Core skew, flat | 0.7 ns | 0.263 ns | R18 |
-| Static IR drop | partition 2.0%, top 1.0% | partition 0.111%, top 0.302% | R18 |
-| Reserved Metal4 tracks free of block metal | none on them | 0 shapes at both levels; 276 tracks clear per partition, 860 at the top | R18 |
-| Clock trunks on Metal4 and Metal5 only | none below | partition 10 shapes (51.44 um), top 32 shapes (98.47 um) (miss) | R18 |
-| Padding beside flops and 4-input cells | all intact | 0 broken at both levels | R18 |
-| No TopMetal2 shape | none | 0 in both databases and GDS | R18 |
-| DRC and LVS | clean | pass at both levels | R18 |
-| Power on the workload | none set | partition 26.3 mW, top 125.3 mW with its four partitions | R18 |
-| Bench, coverage and mutants | signoff bars | pass at both levels | R18, CI |
+| Partition utilization (cells over core less SRAMs), routed | 48 to 52% | 49.8% | R21 |
+| Outline (frozen goals) | partition 1,266,200 um2, top 8,767,700 um2 | 1,266,161 um2 and 8,767,662 um2 | R21 |
+| Plain channels between partitions | 25 um | 24.96 um | R21 |
+| Core insertion delay, flat | 5.1 ns | 2.305 ns | R21 |
+| Core skew, flat | 0.7 ns | 0.263 ns | R21 |
+| Static IR drop | partition 2.0%, top 1.0% | partition 0.111%, top 0.302% | R21 |
+| Reserved Metal4 tracks free of block metal | none on them | 0 shapes at both levels; 276 tracks clear per partition, 860 at the top | R21 |
+| Clock trunks on Metal4 and Metal5 only | none below | partition 10 shapes (51.44 um), top 32 shapes (98.47 um) (miss) | R21 |
+| Padding beside flops and 4-input cells | all intact | 0 broken at both levels | R21 |
+| No TopMetal2 shape | none | 0 in both databases and GDS | R21 |
+| DRC and LVS | clean | pass at both levels | R21 |
+| Power on the workload | none set | partition 26.3 mW, top 125.3 mW with its four partitions | R21 |
+| Bench, coverage and mutants | signoff bars | pass at both levels | R21, CI |
 
 The specification's estimates are 16,500 cells for a partition (plan section 9.1 sets the first
 synthesis beside it) and 13,000 for the top's own logic, about 79,000 in all; the locked limits
-hold twice each (33,000 and 26,000) as their ceilings. The table gives the counts of R18.
+hold twice each (33,000 and 26,000) as their ceilings. The table gives the counts of R21.
 
 | Level | Estimate | Synthesized | Placed and routed |
 |---|---|---|---|
-| `acq_part`, each | 16,500 | 29,719 | 34,811 |
+| `acq_part`, each | 16,500 | 29,719 | 34,817 |
 | `acq_top`, own logic | 13,000 | 12,080 | 16,714 |
-| block, four partitions and the top | about 79,000 | 130,956 | 155,958 |
+| block, four partitions and the top | about 79,000 | 130,956 | 155,982 |
 
 The partition came out about 1.7 times its estimate at its first synthesis: the carrier rotator,
 the three-word window with its prefetch slots, the split lane accumulators and scan account for
@@ -79,8 +81,8 @@ It runs the bench, coverage (90% of lines and branches) and mutants at both leve
 `signoff run ... --only lock,design,bench,coverage,mutants`, the four-state reset simulation, the
 pipeline assertions, the partition flow through placement with its floorplan, scan and rule
 checks, the top's placement on the committed partition views, `signoff run --early` on each
-level, and the bad-input tests of the project's own checks. It passed in 742 s in a clean clone
-with an empty HOME at commit `6d94c29`. Other targets:
+level, and the bad-input tests of the project's own checks. It passed in 612 s in a clean clone
+with an empty HOME at commit `f2f42b3`. Other targets:
 
 | Target | What it does |
 |---|---|
@@ -118,8 +120,8 @@ same names with `acq_part` in build/handoff/acq_part.
 | constraints, resolved a mode | build/handoff/acq_top/acq_top.func.sdc, acq_top.shift.sdc |
 | checksums | build/handoff/acq_top/acq_top.sha256 |
 
-The rules report of R18's routed databases, as `make rules-report` writes it, is
-[runs/r18_rules_report.txt](runs/r18_rules_report.txt).
+The rules report of R21's routed databases, as `make rules-report` writes it, is
+[runs/r21_rules_report.txt](runs/r21_rules_report.txt).
 
 ## Tools
 
@@ -130,25 +132,38 @@ Yosys with read_slang, Verilator 5, Icarus Verilog 13, KLayout and the IHP SG13G
 
 ## Release 1.0
 
-Not made. The release run asks for a clean clone of the release commit, `make signoff` end to
-end and `signoff run --release` on both levels. R18 is the clean run of commit `6d94c29`; the
-flow has changed since (below), so the release run is still to be made.
+Release 1.0 is commit `f2f42b3`, built and judged by run R21
+([runs/r21_release.rst](runs/r21_release.rst)). A clean clone of that commit, with build/ a link to
+an empty folder, ran `make signoff` once at the Makefile's thread counts; `make record-part` and
+`make record-top` wrote runs/signoff.csv from its databases, and `make release` then ran
+`signoff run --release` on both levels.
 
-## Since R18
+| Level | `signoff run` | `signoff run --release` | Rules report | State |
+|---|---|---|---|---|
+| `acq_part` | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 31 checks | rules 1 and 3 pass, rule 2 fails (10 shapes, 51.44 um) | signed off by `signoff`; not under the manufacturability rules |
+| `acq_top` | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 31 checks | rules 1 and 3 pass, rule 2 fails (32 shapes, 98.47 um) | signed off by `signoff`; not under the manufacturability rules |
 
-The flow from commit `31407e3` on adds two repairs that R18 did not have: hold buffers at the
-endpoints that the partition's repair round leaves under its margin (stage `5_4_hold`), and setup
-repair in the top's third round. Run R20 built that commit from a clean clone with
-`make signoff-build`, then ran `signoff run` on each level and every own check of `make signoff`
-one by one; all pass but rule 2. The table gives its figures.
+`make signoff` ended with `signoff: failed: part-rules top-rules`; every other own check passed.
+The release goes on from these databases with rule 2 open (section "Open items"). R21's
+final databases equal those of run R20, built from the same flow, byte for byte.
 
-| Figure | R18 | R20 |
-|---|---|---|
-| partition sign-off | SIGNOFF PASS, setup +1.161, hold +0.018 ns | SIGNOFF PASS, setup +1.161, hold +0.036 ns |
-| top sign-off | SIGNOFF PASS, setup +0.221, hold +0.056 ns | SIGNOFF PASS (31 checks, drc 6,930 s), setup +0.301, hold +0.056 ns |
-| flat setup, hold | +0.221, +0.018 ns | +0.301, +0.036 ns |
-| flat insertion, skew at slow | 2.305, 0.263 ns | 2.305, 0.263 ns |
-| rule 2, partition and top | 10 shapes (51.44 um), 32 shapes (98.47 um) | 10 shapes (51.44 um), 32 shapes (98.47 um) |
+## Against earlier runs
+
+The table sets R21 beside R11 (partition) and R16 (top), the runs before the trunk work, and R18,
+the first clean `make signoff`.
+
+| Figure | R11 / R16 | R18 | R21 |
+|---|---|---|---|
+| partition setup, hold | +1.173, +0.031 ns | +1.161, +0.018 ns | +1.161, +0.036 ns |
+| top setup, hold | +0.288, +0.057 ns | +0.221, +0.056 ns | +0.301, +0.056 ns |
+| flat setup, hold | +0.288, +0.031 ns | +0.221, +0.018 ns | +0.301, +0.036 ns |
+| flat insertion, skew at slow | 2.328, 0.300 ns | 2.305, 0.263 ns | 2.305, 0.263 ns |
+| partition insertion, skew at slow | 1.603, 0.152 ns | 1.616, 0.162 ns | 1.616, 0.162 ns |
+| rule 2, partition | 113 shapes, 295.54 um | 10 shapes, 51.44 um | 10 shapes, 51.44 um |
+| rule 2, top | 96 shapes, 1,230.33 um | 32 shapes, 98.47 um | 32 shapes, 98.47 um |
+
+The partition's insertion delay and skew read 13 and 10 ps more than R11's since the trunks are
+routed on Metal4 and Metal5; both stay far within their limits.
 
 ## Open items
 
@@ -157,13 +172,7 @@ figure.
 
 - Rule 2, clock trunks on Metal4 and Metal5 only, fails at both levels: the partition has 10
   shapes (51.44 um) and the top 32 shapes (98.47 um) below Metal4, on trunks whose cells' pins
-  lie so close to a reserved Metal4 track that a via stack there meets the track (R18). Three
+  lie so close to a reserved Metal4 track that a via stack there meets the track (R21). Three
   attempts are recorded in [runs/r17_clock_trunk_layers.rst](runs/r17_clock_trunk_layers.rst);
   the first, trunks routed alone on Metal4 and Metal5 ahead of the signals, is in the flow.
-- R18 read worse timing than R11 and R16: the partition's fast-corner hold +0.018 ns (R11:
-  +0.031 ns) and the top's setup +0.221 ns (R16: +0.288 ns). The repairs of commit `31407e3`
-  ([runs/r19_repair_trials.rst](runs/r19_repair_trials.rst)) recover both in R20, whose steps ran one
-  by one rather than as one `make signoff`.
-- The top's abstract changed after R18 (commit `635efcf`: Metal1 to Metal5 obstructed over the
-  whole outline); the hand-off views of R18's databases were written with it.
 - Surviving mutants are listed in [tb/survivors.rst](tb/survivors.rst).
