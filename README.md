@@ -101,7 +101,7 @@ with an empty HOME at commit `f2f42b3`. Other targets:
 Every stage reruns when, and only when, the content of one of its inputs changes: its scripts and
 every project file they name, the configuration, constraints, RTL, the partition views the top
 reads, and the previous stage's output. Thread counts are fixed in the Makefile: 8 for every
-stage and for `signoff run`, 4 in CI.
+stage and for `signoff run`. CI runs the stages at the same 8 threads and its `signoff run` at 4.
 
 ## Hand-off
 
