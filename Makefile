@@ -445,6 +445,7 @@ ci-function-top: tables-check
 
 ci-part: build/part/3_place.odb
 	$(MAKE) --no-print-directory PART_RULES_DB=build/part/3_place.odb check-floorplan-part check-scan-part part-rules part-rules-test
+	$(MAKE) --no-print-directory part-phases-test
 
 ci-early: build/part/3_place.odb
 	signoff run signoff/acq_part.toml -j $(CI_THREADS) --early build/part/3_place.odb

@@ -22,16 +22,16 @@ PART_ORFS      = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 part_stage = $(call openroad_stage,$(PART_OPENROAD),$(1),$(PART_BUILD)/logs/$(2).log,$(3))
 
 # Stage output $(1) by script $(2) from the stage output $(3), reading also
-# the files $(4): its stamp and its rule
+# the files $(4), with the environment $(5): its stamp and its rule
 define part_step
 $(call content_stamp,$(PART_STAMPS)/$(1).sha,$(call tcl_inputs,$(2)) $(PART_BUILD)/$(3).odb $(4),$(PART_BUILD)/$(3).odb)
 
 $(PART_BUILD)/$(1).odb: $(PART_STAMPS)/$(1).sha
-	$$(call part_stage,$(2),$(1))
+	$$(call part_stage,$(2),$(1),$(5))
 endef
 
 .PHONY: part-synth part-floorplan part-pdn part-place part-cts part-grt part-route part-eco part-final \
-        part-views part-views-test part-rules part-rules-test part-compare part-summary part-clean
+        part-views part-views-test part-rules part-rules-test part-phases-test part-compare part-summary part-clean
 
 part-synth: $(PART_BUILD)/1_synth.odb
 part-floorplan: $(PART_BUILD)/2_floorplan.odb
@@ -40,7 +40,7 @@ part-place: $(PART_BUILD)/3_place.odb
 part-cts: $(PART_BUILD)/4_cts.odb
 part-grt: $(PART_BUILD)/5_1_grt.odb
 part-route: $(PART_BUILD)/5_2_route.odb
-part-eco: $(PART_BUILD)/5_4_hold.odb
+part-eco: $(PART_BUILD)/5_5_hold.odb
 part-final: $(PART_BUILD)/6_final.gds
 
 # ------------------------------------------------------------------------------
@@ -76,8 +76,11 @@ $(eval $(call part_step,5_1_grt,flow/part/global_route.tcl,4_cts))
 $(eval $(call part_step,5_2_trunks,flow/part/trunk_route.tcl,5_1_grt))
 $(eval $(call part_step,5_2_route,flow/part/detail_route.tcl,5_2_trunks))
 $(eval $(call part_step,5_3_eco,flow/part/eco.tcl,5_2_route,$(PART_BUILD)/5_2_route_slow.spef $(PART_BUILD)/5_2_route_fast.spef))
-$(eval $(call part_step,5_4_hold,flow/part/hold_fix.tcl,5_3_eco,$(PART_BUILD)/5_3_eco_slow.spef $(PART_BUILD)/5_3_eco_fast.spef))
-$(eval $(call part_step,6_final,flow/part/final.tcl,5_4_hold))
+$(eval $(call part_step,5_4_hold,flow/part/hold_fix.tcl,5_3_eco,$(PART_BUILD)/5_3_eco_slow.spef $(PART_BUILD)/5_3_eco_fast.spef,\
+  HOLD_FROM=5_3_eco HOLD_TO=5_4_hold))
+$(eval $(call part_step,5_5_hold,flow/part/hold_fix.tcl,5_4_hold,$(PART_BUILD)/5_4_hold_slow.spef $(PART_BUILD)/5_4_hold_fast.spef,\
+  HOLD_FROM=5_4_hold HOLD_TO=5_5_hold))
+$(eval $(call part_step,6_final,flow/part/final.tcl,5_5_hold))
 
 # ------------------------------------------------------------------------------
 # GDS
@@ -175,6 +178,14 @@ part-rules-test: $(PART_BUILD)/3_place.odb
 	done
 	grep "^FAIL" $(PART_BUILD)/logs/rules_damaged.log
 
+# The tree stage's clock pin phase check must fail once a trunk cell sits at
+# a blocked phase
+part-phases-test: $(PART_BUILD)/4_cts.odb
+	PHASES_DB=$(PART_BUILD)/4_cts.odb $(PART_OPENROAD) tests/cases/clock_pin_phases_damage.tcl \
+	  > $(PART_BUILD)/logs/clock_pin_phases_damage.log 2>&1 \
+	  || { tail -n 40 $(PART_BUILD)/logs/clock_pin_phases_damage.log; exit 1; }
+	grep "^FAIL\|^caught" $(PART_BUILD)/logs/clock_pin_phases_damage.log
+
 # ------------------------------------------------------------------------------
 # Figures
 # ------------------------------------------------------------------------------
@@ -188,7 +199,7 @@ $(PART_BUILD)/reports/place_vs_route.rpt: $(PART_STAMPS)/place_vs_route.sha
 	PART_BUILD=$(PART_BUILD) tclsh flow/part/compare.tcl
 
 # One line a stage from each stage's figures
-PART_STAGES = 3_place 4_cts_tree 4_cts 5_1_grt 5_2_route 5_3_eco 5_4_hold 6_final
+PART_STAGES = 3_place 4_cts_tree 4_cts 5_1_grt 5_2_route 5_3_eco 5_4_hold 5_5_hold 6_final
 part-summary:
 	PART_BUILD=$(PART_BUILD) PART_STAGES="$(PART_STAGES)" tclsh flow/part/summary.tcl
 

@@ -16,6 +16,9 @@
 #
 # Returns the routing violations, the nets that break antenna rules, the
 # rounds run, and when legalised the cells moved and the nets released.
+source flow/rules/trunk_guides.tcl
+source flow/rules/clock_pin_phases.tcl
+
 proc antenna_rounds {drc_count drc_report antenna_report {placement fixed}} {
   if {$placement ni {fixed legalised}} {
     error "antenna_rounds: placement is fixed or legalised, not $placement"
@@ -32,15 +35,25 @@ proc antenna_rounds {drc_count drc_report antenna_report {placement fixed}} {
     if {$legalise} {
       global_route -start_incremental
     }
+    set diodes_before [diode_names]
     repair_antennas sg13g2_antennanp -iterations 1
+    if {!$legalise} {
+      clear_diode_padding $diodes_before
+    }
     if {$legalise} {
       detailed_placement
+      clear_blocked_phases
       check_placement -verbose
-      set changed [changed_cells $before]
-      lappend nets  {*}[release_wires $changed]
+      check_clock_pin_phases "antenna round"
+      set changed  [changed_cells $before]
+      set released [release_wires $changed]
+      lappend nets  {*}$released
       lappend moved {*}$changed
       global_route -end_incremental
     }
+    # A trunk that gets a diode is routed again from the router's new
+    # guides, which run below Metal4 (run R22)
+    lift_released_trunks
     filler_placement {sg13g2_fill_2 sg13g2_fill_1}
     if {$legalise} {
       set drc_count [route_with_reserved_tracks $drc_report]

@@ -4,12 +4,29 @@
 # ==============================================================================
 
 # The procs work on the stage's db, block and dbu, which the caller sets.
+source flow/rules/clock_pin_phases.tcl
 
-# A cell placed at a point in um, legalised later
+# A cell placed at the site nearest a point in um whose phase is clean for
+# its signal pins, legalised later. The legaliser may still move it, so the
+# tree's cells are set clean again after each legalisation.
 proc place_cell {master name x y} {
-  global db block dbu
-  set inst [odb::dbInst_create $block [$db findMaster $master] $name]
-  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  global db block dbu phase_site
+  set cell   [$db findMaster $master]
+  set pins   [lmap mterm [$cell getMTerms] {
+    if {[$mterm getSigType] ne "SIGNAL"} continue
+    $mterm getName
+  }]
+  set clean  [clean_phases $cell $pins R0]
+  set origin [[$block getDieArea] xMin]
+  set site   [expr {round(($x * $dbu - $origin) / $phase_site)}]
+  foreach offset {0 1 -1 2 -2} {
+    if {(($site + $offset) % 4) in $clean} {
+      incr site $offset
+      break
+    }
+  }
+  set inst [odb::dbInst_create $block $cell $name]
+  $inst setLocation [expr {$origin + $site * $phase_site}] [expr {round($y * $dbu)}]
   $inst setPlacementStatus PLACED
   return $inst
 }
@@ -239,5 +256,7 @@ proc repair_and_legalise {} {
   source flow/rules/padding.tcl
   detailed_placement
   optimize_mirroring
+  clear_blocked_phases
   check_placement -verbose
+  check_clock_pin_phases "tree repair"
 }

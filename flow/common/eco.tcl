@@ -4,6 +4,7 @@
 # ==============================================================================
 
 source flow/common/antenna.tcl
+source flow/rules/clock_pin_phases.tcl
 
 # Extracted parasitics of a stage, a SPEF for each corner
 proc read_extracted {stem corners} {
@@ -12,22 +13,22 @@ proc read_extracted {stem corners} {
   }
 }
 
-# Master and location of every cell, by name
+# Master, location and orientation of every cell, by name
 proc cell_states {} {
   set states [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
-    dict set states [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    dict set states [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
   }
   return $states
 }
 
-# Cells that are new, resized or moved since the given states
+# Cells that are new, resized, moved or mirrored since the given states
 proc changed_cells {before} {
   set changed {}
   foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
     if {![dict exists $before $name]
-        || [dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+        || [dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
       lappend changed $inst
     }
   }
@@ -76,10 +77,13 @@ proc route_with_reserved_tracks {drc_report} {
 # Returns the changed cells and the released nets.
 proc legalise_edit {before} {
   detailed_placement
+  clear_blocked_phases
   check_placement -verbose
+  check_clock_pin_phases legalised
   set changed [changed_cells $before]
   set nets    [release_wires $changed]
   global_route -end_incremental
+  lift_released_trunks
   return [list $changed $nets]
 }
 

@@ -224,7 +224,12 @@ foreach entry $sram_clocks {
 # ------------------------------------------------------------------------------
 # Tree before repair
 # ------------------------------------------------------------------------------
+# Trunk cells leave blocked phases and are fixed before repair legalises
+# around them
 detailed_placement
+clear_blocked_phases
+check_placement -verbose
+check_clock_pin_phases tree
 estimate_parasitics -placement
 set stage 4_cts_tree
 source flow/part/report_timing.tcl

@@ -5,10 +5,19 @@
 
 source flow/part/load.tcl
 source flow/common/handoff.tcl
-read_stage $build/5_4_hold.odb
+read_stage $build/5_5_hold.odb
 
 set block [ord::get_db_block]
 set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
+
+# ------------------------------------------------------------------------------
+# Trunks below Metal4
+# ------------------------------------------------------------------------------
+source flow/rules/trunk_repair.tcl
+lassign [repair_trunks $build/reports/6_final_trunks_drc.rpt] repaired trunk_violations
+if {$trunk_violations > 0} {
+  error "final: $trunk_violations routing violations after the trunks' repair"
+}
 
 # ------------------------------------------------------------------------------
 # Supplies
@@ -34,7 +43,7 @@ write_spef $build/6_final_typ.spef
 # Reports
 # ------------------------------------------------------------------------------
 # Overflow and routing violations as the route stages found them
-set file [open $build/reports/5_4_hold.metrics]
+set file [open $build/reports/5_5_hold.metrics]
 set route [read $file]
 close $file
 set overflow  [dict get $route overflow]

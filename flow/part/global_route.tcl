@@ -6,6 +6,7 @@
 source flow/part/load.tcl
 read_stage $build/4_cts.odb
 source flow/rules/padding.tcl
+source flow/rules/clock_pin_phases.tcl
 
 set block [ord::get_db_block]
 set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -61,6 +62,8 @@ repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold  -hold_margin  $hold_margin
 global_route -start_incremental
 detailed_placement
+clear_blocked_phases
+check_clock_pin_phases "route repair"
 global_route -end_incremental -congestion_report_file $congestion_report
 
 # ------------------------------------------------------------------------------

@@ -15,6 +15,7 @@ if {![grt::have_routes]} {
 # the trunks' pass has a session of its own
 source flow/rules/reserved_obstructions.tcl
 set reports_dir $build/reports
+source flow/rules/padding.tcl
 source flow/rules/trunk_routing.tcl
 
 # The reserved-track obstructions are router input only

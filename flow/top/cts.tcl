@@ -266,6 +266,9 @@ if {$branch_steps > 0} {
     delay_chain core_clk_partition_delay [expr {-$branch_steps}] [$part_root findITerm A]
 }
 detailed_placement
+clear_blocked_phases
+check_placement -verbose
+check_clock_pin_phases tree
 estimate_parasitics -placement
 set means      [domain_means core_clk $domain_of]
 set part_after [part_arrivals]

@@ -61,8 +61,9 @@ read_parasitics
 # estimates the nets it builds, and extraction then read 0.25 ns worse than
 # that estimate (run R13). Setup keeps a margin of that size. Setup repair
 # runs twice: the second pass takes up the paths whose buffers the first one
-# left short.
-set setup_margin 0.25
+# left short. The last round aims 0.1 ns higher: at 0.25 ns it left the
+# register bridge's paths at +0.276 ns and changed nothing (run R22).
+set setup_margin [expr {$to eq "eco3" ? 0.35 : 0.25}]
 set hold_margin  0.05
 global_route -start_incremental
 

@@ -8,6 +8,16 @@ source flow/common/handoff.tcl
 read_stage $top_build/eco3.odb 1
 
 set block [ord::get_db_block]
+set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
+
+# ------------------------------------------------------------------------------
+# Trunks below Metal4
+# ------------------------------------------------------------------------------
+source flow/rules/trunk_repair.tcl
+lassign [repair_trunks $top_build/reports/final_trunks_drc.rpt] repaired trunk_violations
+if {$trunk_violations > 0} {
+    error "final: $trunk_violations routing violations after the trunks' repair"
+}
 
 # ------------------------------------------------------------------------------
 # Supplies

@@ -53,8 +53,11 @@ foreach part [$block getInsts] {
 puts "partition diodes: $diodes"
 
 source flow/rules/padding.tcl
+source flow/rules/clock_pin_phases.tcl
 detailed_placement
+clear_blocked_phases
 check_placement -verbose
+check_clock_pin_phases "partition diodes"
 global_connect
 
 # ------------------------------------------------------------------------------
@@ -99,6 +102,8 @@ repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold  -hold_margin  $hold_margin
 global_route -start_incremental
 detailed_placement
+clear_blocked_phases
+check_clock_pin_phases "route repair"
 global_route -end_incremental -congestion_report_file $congestion_report
 
 # ------------------------------------------------------------------------------
@@ -109,6 +114,8 @@ global_route -end_incremental -congestion_report_file $congestion_report
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
 global_route -start_incremental
 detailed_placement
+clear_blocked_phases
+check_clock_pin_phases "antenna diodes"
 global_route -end_incremental -congestion_report_file $congestion_report
 check_placement -verbose
 set antenna_nets [check_antennas -report_file $top_build/reports/grt_antennas.rpt]

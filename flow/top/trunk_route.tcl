@@ -17,6 +17,7 @@ if {![grt::have_routes]} {
 set kept_obstructions [$block getObstructions]
 source flow/rules/reserved_obstructions.tcl
 set reports_dir $top_build/reports
+source flow/rules/padding.tcl
 source flow/rules/trunk_routing.tcl
 
 foreach obstruction [$block getObstructions] {

@@ -17,15 +17,8 @@ foreach name {DETOURS_DB DETOURS_OUT} {
 read_db $::env(DETOURS_DB)
 set block [ord::get_db_block]
 set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
-read_liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-foreach view [glob $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/*_slow_1p08V_125C.lib] {
-  read_liberty $view
-}
-if {[info exists ::env(DETOURS_LIBERTY)]} {
-  foreach view $::env(DETOURS_LIBERTY) {
-    read_liberty $view
-  }
-}
+source flow/common/slow_liberty.tcl
+read_slow_liberty [expr {[info exists ::env(DETOURS_LIBERTY)] ? $::env(DETOURS_LIBERTY) : ""}]
 source flow/rules/clock_nets.tcl
 
 set gcell_grid [$block getGCellGrid]
