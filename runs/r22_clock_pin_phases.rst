@@ -24,7 +24,10 @@ from the die origin), the pin's access columns, the phase of the router's prefer
 whether the pass left a violation within 1 um of that point, and whether the net ends below Metal4
 after the full route. An access column is a 0.48 um grid position where a Via1 cut fits inside one
 of the pin's Metal1 shapes with the kit's enclosure (0.01 um on two sides and 0.05 um on the
-other two). A column on a reserved track (x = 1.92 j um) is phase 0 of the column grid.
+other two). A column on a reserved track (x = 1.92 j um) is phase 0 of the column grid. The
+listings for R21, one line a trunk pin with the access point's x modulo 1.92 um and whether its
+stack stands on a reserved track, are `r22_phases_r21_part.txt <r22_phases_r21_part.txt>`_ and
+`r22_phases_r21_top.txt <r22_phases_r21_top.txt>`_; each ends with the tables of this section.
 
 2.2 Access points
 -----------------

@@ -47,8 +47,17 @@ close $file
 # Each pin
 # ------------------------------------------------------------------------------
 set output [open $::env(PHASES_OUT) w]
-puts $output [format "%-44s %-40s %-16s %-5s %-4s %5s %8s %6s %5s %4s %5s" \
-  net cell master pin orient phase access router blocked pass route]
+puts $output "Written by scripts/diagnostics/clock_pin_phases.tcl from\
+  build/[file join {*}[lrange [file split $::env(PHASES_DB)] end-1 end]]"
+puts $output ""
+puts $output "phase: the cell origin's site index modulo 4; columns: the phases of the pin's"
+puts $output "access columns; access x: the router's preferred access point, x modulo 1.92 um;"
+puts $output "on track: its via stack stands on a reserved track; blocked: every column is"
+puts $output "reserved; pass: the trunks' pass left a violation there; route: the net has wire"
+puts $output "below Metal4 after the full route"
+puts $output ""
+puts $output [format "%-44s %-40s %-16s %-5s %-4s %5s %8s %8s %8s %7s %4s %5s" \
+  net cell master pin orient phase columns "access x" "on track" blocked pass route]
 set table [dict create]
 dict for {name pins} [trunk_cells] {
   set inst [$block findInst $name]
@@ -61,11 +70,14 @@ dict for {name pins} [trunk_cells] {
       expr {($x + $column - $origin) % $phase_period / $phase_site}
     }]
     set blocked [expr {[llength [blocked_pins $inst [list $pin] $x [$inst getOrient]]] > 0}]
-    set router  -
-    set access  [$iterm getPrefAccessPoints]
+    set router   -
+    set on_track -
+    set access   [$iterm getPrefAccessPoints]
     if {[llength $access]} {
       lassign [[lindex $access 0] getPoint] access_x access_y
-      set router [expr {($x + $access_x - $origin) % $phase_period / $phase_site}]
+      set offset   [expr {($x + $access_x - $origin) % $phase_period}]
+      set router   [format %.2f [expr {$offset / 1000.0}]]
+      set on_track [expr {$offset == 0 ? "yes" : "no"}]
       set failed 0
       if {[dict exists $violations $net]} {
         foreach point [dict get $violations $net] {
@@ -79,8 +91,9 @@ dict for {name pins} [trunk_cells] {
       set failed 0
     }
     set routed [expr {[dict exists $below $net] ? 1 : 0}]
-    puts $output [format "%-44s %-40s %-16s %-5s %-4s %5d %8s %6s %5d %4d %5d" $net $name \
-      [[$inst getMaster] getName] $pin [$inst getOrient] $phase [join $columns ,] $router $blocked $failed $routed]
+    puts $output [format "%-44s %-40s %-16s %-5s %-4s %5d %8s %8s %8s %7s %4d %5d" $net $name \
+      [[$inst getMaster] getName] $pin [$inst getOrient] $phase [join $columns ,] $router $on_track \
+      [expr {$blocked ? "yes" : "no"}] $failed $routed]
     set key [list [[$inst getMaster] getName] $pin [$inst getOrient] $phase]
     if {![dict exists $table $key]} {
       dict set table $key [list 0 $blocked 0 0]
