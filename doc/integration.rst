@@ -8,16 +8,19 @@ Acquisition bank: integration
 The acquisition bank is placed in the chip as one hard block, ``acq_top``. It holds four
 instances of the hardened partition ``acq_part`` and the four ring SRAMs, and its function,
 ports and registers are specified in ``doc/plan.rst`` and ``doc/interface.rst``. Both levels
-were built and signed off in run R21, the run of release 1.0, in which one ``make signoff`` built
-commit ``f2f42b3`` from a clean clone. The sign-off command gave SIGNOFF PASS at each level, with
+were built and signed off in run R23, the run of release 1.1, in which one ``make signoff`` built
+commit ``63835aa`` from a clean clone. The sign-off command gave SIGNOFF PASS at each level, with
 31 checks passed, and passed again at the release bars (``make release``). Every check of the
-project passed except rule 2 of the rules report at both levels (open item 1). R21's final
-databases equal those of run R20 byte for byte. Every measured figure below names the run that
-gave it, and the runs are recorded in ``runs/``.
+project passed, the three rules of the rules report among them. Release 1.1 changed placement and
+routing inside the block only: the outline, pins, supply straps, reserved tracks and padding are
+those of release 1.0 (run R21). A figure below that names R23 was read on R23's databases or
+views. A figure that names R21 was read on release 1.0's and was not read again, since it rests
+on the outline, pins, straps or floorplan that release 1.1 left as they were. The runs are
+recorded in ``runs/``.
 
 ``make handoff`` writes the views of each level into ``build/handoff/acq_top`` and
-``build/handoff/acq_part``. The table lists them. The views there were written from R21's
-databases at commit ``f2f42b3``. Every figure below that the abstract gives was read from that
+``build/handoff/acq_part``. The table lists them. The views there were written from R23's
+databases at commit ``63835aa``. Every figure below that the abstract gives was read from that
 abstract.
 
 .. list-table::
@@ -170,12 +173,12 @@ odd Metal4 tracks are never reserved. The supply pins are on TopMetal1 (section 
 Neither ``acq_top.lef`` nor ``acq_part.lef`` declares an antenna gate or diffusion area for any
 pin. Inside the block, every top net that ends on a partition input gets an ``sg13g2_antennanp``
 diode beside the partition pin, and every net from a partition output gets one beside each gate
-input that it drives (``flow/top/global_route.tcl``), 544 diodes in all (R21). The top's own
-nets are then repaired with the same diode after global and after detailed routing, and R21's
-sign-off found no antenna violation. No diode is added at the block's own pins for the chip's
+input that it drives (``flow/top/global_route.tcl``), 544 diodes in all (R23, as in R21). The
+top's own nets are then repaired with the same diode after global and after detailed routing, 624
+diodes in all at the top, and R23's sign-off found no antenna violation. No diode is added at the block's own pins for the chip's
 wire. The chip's antenna check must therefore treat every pin of the block as one with no
 declared area. A check on the abstract alone finds no gate behind an input pin, so it judges the
-chip's wire to that pin against no gate of the block (open item 4).
+chip's wire to that pin against no gate of the block (open item 3).
 
 2.4 Layers and areas left to the chip
 -------------------------------------
@@ -354,10 +357,11 @@ them (84 shapes of VDD, 83 of VSS).
 ``make check-abstract-top`` fails if a strap of the pattern is not pin over its whole length or
 lies under a TopMetal1 obstruction. It passed on the abstract written from R21's database.
 
-R21's static IR analysis placed its ideal supplies on the supply pin shapes of the R21 database,
-98 of VDD and 99 of VSS over the spine, the top block and the two channel straps, from y = 929.25
-on VDD and 929.38 on VSS. The drop of section 3.4 is therefore R21's figure for a chip that feeds
-the block on those shapes, which all lie within the pins above.
+R23's static IR analysis placed its ideal supplies on the supply pin shapes of its database, 98
+of VDD and 99 of VSS, the same counts as R21's, which lay over the spine, the top block and the
+two channel straps, from y = 929.25 on VDD and 929.38 on VSS (R21). The drop of section 3.4 is
+therefore R23's figure for a chip that feeds the block on those shapes, which all lie within the
+pins above.
 
 3.3 Grid inside the block
 -------------------------
@@ -398,23 +402,23 @@ the figures, in percent of 1.20 V.
    :widths: 12 26 26 36
 
    * - Rail
-     - Partition, R21 (limit 2.0%)
-     - Top, R21 (limit 1.0%)
+     - Partition, R23 (limit 2.0%)
+     - Top, R23 (limit 1.0%)
      - Both levels
    * - VDD
-     - 0.092% (1.11 mV)
-     - 0.279% (3.35 mV)
-     - 0.092 + 0.279 = 0.371%
+     - 0.093% (1.12 mV)
+     - 0.296% (3.55 mV)
+     - 0.093 + 0.296 = 0.389%
    * - VSS
      - 0.111% (1.33 mV)
-     - 0.302% (3.62 mV)
-     - 0.111 + 0.302 = 0.413%
+     - 0.301% (3.62 mV)
+     - 0.111 + 0.301 = 0.412%
 
 The requirements share the 3% out between the levels, and the plan gives all of it to the
 partition and the top. Neither gives the chip's own grid a share. Taken at their measured values,
-the two levels leave 3 - 0.371 = 2.629% on VDD and 3 - 0.413 = 2.587% on VSS for the chip's drop
+the two levels leave 3 - 0.389 = 2.611% on VDD and 3 - 0.412 = 2.588% on VSS for the chip's drop
 up to the block's supply pins. The chip's share is a budget that the chip's integration must
-settle (open item 2).
+settle (open item 1).
 
 4 Reserved Metal4 tracks
 ========================
@@ -563,23 +567,23 @@ figures at the slow, typical and fast corners.
      - Slow
      - Typical
      - Fast
-   * - ``core_clk`` insertion delay, flat across both levels (limit 5.1 ns), R21
-     - 2.305 ns
-     - 1.501 ns
-     - 1.064 ns
-   * - ``core_clk`` skew, flat across both levels (limit 0.7 ns), R21
-     - 0.263 ns
-     - 0.173 ns
-     - 0.158 ns
-   * - mean ``core_clk`` arrival at the port registers, R21
-     - 2.115 ns
-     - 1.363 ns
-     - 0.945 ns
-   * - mean ``apb_pclk`` arrival at the port registers, R21
-     - 0.493 ns
+   * - ``core_clk`` insertion delay, flat across both levels (limit 5.1 ns), R23
+     - 2.322 ns
+     - 1.526 ns
+     - 1.083 ns
+   * - ``core_clk`` skew, flat across both levels (limit 0.7 ns), R23
+     - 0.258 ns
+     - 0.187 ns
+     - 0.165 ns
+   * - mean ``core_clk`` arrival at the port registers, R23
+     - 2.124 ns
+     - 1.372 ns
+     - 0.952 ns
+   * - mean ``apb_pclk`` arrival at the port registers, R23
+     - 0.494 ns
      - 0.315 ns
-     - 0.215 ns
-   * - mean ``fe_clk`` arrival at the port registers, R21
+     - 0.216 ns
+   * - mean ``fe_clk`` arrival at the port registers, R23
      - 0.311 ns
      - 0.198 ns
      - 0.135 ns
@@ -638,7 +642,7 @@ The block was signed off on the following conditions at its pins.
 Every constraint file of both levels, in both modes, sets 0.26 ns setup and 0.05 ns hold
 uncertainty on every clock, with no comment, and the requirements give the same two figures. No
 source splits them between the chip's jitter and a margin for skew, so the chip must confirm that
-its jitter at the pins fits within them (open item 3).
+its jitter at the pins fits within them (open item 2).
 
 6 Port timing budgets
 =====================
@@ -750,7 +754,8 @@ In the shift mode every clock runs at 40 ns, and every port gets a quarter of th
 
 The detection link is the block's tightest functional interface, at 3.5 ns on each side. The
 hand-off timing models give its arcs from the ``core_clk`` pin, the block's clock tree included.
-The table gives them at a load of 1 fF, from the models written from R21's database.
+The table gives them at a load of 1 fF, from the models written from R23's database, as
+``scripts/handoff/link_arcs.py`` reads them.
 
 .. list-table::
    :header-rows: 1
@@ -761,21 +766,21 @@ The table gives them at a load of 1 fF, from the models written from R21's datab
      - Typical (ns)
      - Fast (ns)
    * - ``core_clk`` to ``det_valid`` and ``det_data``, earliest
-     - 2.543
-     - 1.656
-     - 1.162
+     - 2.560
+     - 1.669
+     - 1.172
    * - ``core_clk`` to ``det_valid`` and ``det_data``, latest
-     - 3.076
-     - 1.955
-     - 1.333
+     - 3.096
+     - 1.972
+     - 1.351
    * - ``det_ready`` setup
-     - 1.721
-     - 0.911
-     - 0.438
+     - 1.594
+     - 0.834
+     - 0.423
    * - ``det_ready`` hold
-     - 0.853
-     - 0.615
-     - 0.485
+     - 0.851
+     - 0.616
+     - 0.489
 
 ``det_data[1:0]`` are constant 0, since every window start is a multiple of 4, and they carry no
 arc.
@@ -860,33 +865,33 @@ rests on. A figure that rests on a typical-only or an abstract view is an estima
        partition, 860 and 1,322 in the top, R21)
      - estimate: the abstract obstructs Metal4 over the whole macro
    * - SRAM Liberty, slow 1.08 V 125 C
-     - setup: the partition's +1.161 ns, whose worst path is a window bank read into its
-       capture register (R21)
+     - setup: the partition's +1.157 ns, whose worst path is a window bank read into its
+       capture register (R23)
      - characterised corner
    * - SRAM Liberty, fast 1.32 V -55 C
-     - hold: the partition's +0.036 ns and the flat +0.036 ns (R21), whose worst path ends at a
+     - hold: the partition's +0.051 ns and the flat +0.051 ns (R23), whose worst path ends at a
        window bank's data input
      - characterised at -55 C, against -40 C for the standard cells of the same corner
    * - SRAM Liberty, typical 1.20 V 25 C
      - power on the workload (section 9) and the static IR drop computed from it (section 3.4)
      - estimate: typical corner only
    * - SRAM GDS
-     - DRC clean (R21)
+     - DRC clean (R23)
      - estimate: DRC reads the SRAMs as black boxes, and density was not checked
    * - SRAM at LVS
-     - LVS clean (R21)
+     - LVS clean (R23)
      - estimate: the SRAMs are black boxes, checked at their edges
    * - SRAM Verilog model
-     - bench and gate-level simulation (R21)
+     - bench and gate-level simulation (R23)
      - behavioural model, which sign-off's macro check found consistent with the LEF
    * - extraction rules
      - every slow and fast figure
      - estimate: nominal rules only, slow and fast taken as 1.12 and 0.88 times the nominal
        capacitance
    * - partition timing models
-     - the top's sign-off slack, setup +0.301 ns and hold +0.056 ns (R21), which times
+     - the top's sign-off slack, setup +0.216 ns and hold +0.057 ns (R23), which times
        ``acq_part`` through them
-     - abstract: flat timing over both levels reads setup +0.301 ns and hold +0.036 ns (R21)
+     - abstract: flat timing over both levels reads setup +0.216 ns and hold +0.051 ns (R23)
 
 9 Power on the workload
 =======================
@@ -901,28 +906,28 @@ table gives them.
    :widths: 44 28 28
 
    * - Figure
-     - Partition, R21
-     - Top, R21
+     - Partition, R23
+     - Top, R23
    * - total
-     - 26.27 mW
-     - 125.32 mW
+     - 26.28 mW
+     - 125.39 mW
    * - clock
-     - 8.93 mW
-     - 10.80 mW
+     - 8.95 mW
+     - 10.81 mW
    * - sequential
      - 9.95 mW
      - 8.94 mW
    * - combinational
-     - 7.00 mW
+     - 6.99 mW
      - 0.23 mW
    * - macros
      - 0.39 mW (three SRAMs)
-     - 105.35 mW (four partitions at 26.27 mW and four ring banks)
+     - 105.40 mW (four partitions at 26.28 mW and four ring banks)
    * - leakage
      - 0.007 mW
      - 0.005 mW, partitions not included
 
-At 1.20 V the block's total draws 125.32 / 1.20 = 104.4 mA.
+At 1.20 V the block's total draws 125.39 / 1.20 = 104.5 mA.
 
 10 Open items
 =============
@@ -938,21 +943,16 @@ The table gives every open item that touches integration, with its figure.
      - Figure
      - Status
    * - 1
-     - Rule 2, clock trunks on Metal4 and Metal5 only
-     - partition 10 shapes (51.44 um) and top 32 shapes (98.47 um) below Metal4 (R21), on
-       trunks whose pins lie beside reserved tracks, after three attempts in R17
-     - fails: ``make signoff`` failed on this rule alone at both levels in R21
-   * - 2
      - The chip's share of the 3% static IR drop at the block's supply pins
-     - none given by the requirements or the plan, 2.629% on VDD and 2.587% on VSS left by the
-       measured drops of R21 (section 3.4)
+     - none given by the requirements or the plan, 2.611% on VDD and 2.588% on VSS left by the
+       measured drops of R23 (section 3.4)
      - open: a budget for the chip's integration to settle
-   * - 3
+   * - 2
      - The share of the clock uncertainty left to the chip's jitter
      - 0.26 ns setup and 0.05 ns hold on every clock, with no split between jitter and skew margin
        (section 5.3)
      - open: for the chip to confirm
-   * - 4
+   * - 3
      - The abstracts carry no antenna data for the block's pins
      - no antenna gate or diffusion area in ``acq_top.lef`` or ``acq_part.lef``, diodes at the
        partition edges inside the block (section 2.3)

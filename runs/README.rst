@@ -12,7 +12,8 @@ means the stage did not produce that figure. Area is standard-cell area without 
 for the partition. From R9 on, slack is sign-off's where a sign-off run read it, and the flow's
 otherwise. RTL freeze (plan, section 13) falls at the end of this first full pass: R11 and R16
 are its partition and top. R18 rebuilt both levels from a clean clone with one ``make signoff``,
-and R21 did so again for release 1.0.
+and R21 did so again for release 1.0. R22 holds the trials of the fourth attempt at rule 2, and
+R23 is the clean build of release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -268,6 +269,36 @@ and R21 did so again for release 1.0.
      - 0
      - \-
      - `R21 <r21_release.rst>`_
+   * - R22
+     - acq_top
+     - trunk cells off blocked phases, last trial, on release 1.0's partition views
+     - +0.376
+     - 0
+     - +0.060
+     - 0
+     - 0
+     - \-
+     - `R22 <r22_clock_pin_phases.rst>`_
+   * - R23
+     - acq_part
+     - release 1.1, SIGNOFF PASS, release bars passed, rules passed
+     - +1.157
+     - 0
+     - +0.051
+     - 0
+     - 0
+     - 467,393
+     - `R23 <r23_release.rst>`_
+   * - R23
+     - acq_top
+     - release 1.1, SIGNOFF PASS, release bars passed, rules passed
+     - +0.216
+     - 0
+     - +0.057
+     - 0
+     - 0
+     - \-
+     - `R23 <r23_release.rst>`_
 
 2. Figures that are not runs
 ============================

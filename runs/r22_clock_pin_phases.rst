@@ -70,7 +70,7 @@ At a blocked phase without failing: one cell at each level whose only blocked pi
 (``clk_delay_9`` in the partition, ``core_clk_domain_delay_0_5`` at the top), and the clock gates'
 ``GCLK`` outputs (three in the partition, two at the top), whose ``CLK`` inputs on the same cells
 failed. At the tree stage of R21 (``4_cts.odb``, before the later legalisations) the partition
-had 20 cells at a blocked phase, 8 of them mirrored (MY or R180) by the placer's mirroring step.
+had 20 cells at a blocked phase, 11 of them mirrored (MY or R180) by the placer's mirroring step.
 
 2.3 The rule
 ------------
