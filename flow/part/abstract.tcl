@@ -107,3 +107,12 @@ puts -nonewline $file [join $output \n]
 close $file
 file delete $raw
 puts "abstract: [llength $rects] Metal4 obstruction rectangles, [llength $pins] Metal4 pins"
+
+# ------------------------------------------------------------------------------
+# Antenna data
+# ------------------------------------------------------------------------------
+set antenna_abstract $build/acq_part.lef
+set antenna_views    [list $platform/lef/sg13g2_stdcell.lef \
+                           $sram_dir/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef \
+                           $sram_dir/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef]
+source flow/common/abstract_antenna.tcl

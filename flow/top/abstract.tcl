@@ -536,3 +536,12 @@ dict for {net_name rects} $supply_pins {
     puts "abstract: $net_name has [llength $rects] TopMetal1 pin rectangles"
 }
 puts "abstract: written to $abstract"
+
+# ------------------------------------------------------------------------------
+# Antenna data
+# ------------------------------------------------------------------------------
+# A partition's terminals count with the areas that its abstract declares
+set antenna_abstract $abstract
+set antenna_views    [list $platform_dir/lef/sg13g2_stdcell.lef $sram_dir/lef/$ring_sram.lef \
+                           $part_views/acq_part.lef]
+source flow/common/abstract_antenna.tcl
