@@ -176,7 +176,7 @@ set file [open $antenna_abstract]
 set lines [split [read $file] \n]
 close $file
 
-set generator flow/common/abstract_antenna.tcl
+set generator [info script]
 set output    {}
 set pin       {}
 set written   {}
