@@ -313,7 +313,8 @@ rules-report:
 CHECK     = scripts/checks/guard.sh
 CHECK_ODB = openroad -python -no_splash -exit
 
-.PHONY: check-abstract-top check-floorplan-part check-floorplan-part-routed check-floorplan-top check-scan-part check-scan-top \
+.PHONY: check-abstract-antenna-part check-abstract-antenna-top check-abstract-antenna-test \
+        check-abstract-top check-floorplan-part check-floorplan-part-routed check-floorplan-top check-scan-part check-scan-top \
         check-clock-part check-clock-flat check-flat-timing check-tm2 check-tests
 
 check-floorplan-part: build/part/3_place.odb
@@ -350,6 +351,20 @@ check-abstract-top: build/top/acq_top.lef
 	rules=$$(ls build/top/6_final.rules.rpt build/top/6_final.rules.rpt.failed 2>/dev/null | head -n 1 || true); \
 	$(CHECK) check_abstract_top $(CHECK_ODB) scripts/checks/check_abstract_top.py --lef build/top/acq_top.lef \
 	  --db build/top/6_final.odb --rules $${rules:-build/top/6_final.rules.rpt}
+
+# Antenna areas on each abstract's signal pins against its routed database
+check-abstract-antenna-part: build/part/acq_part.lef
+	$(CHECK) check_abstract_antenna $(CHECK_ODB) scripts/checks/check_abstract_antenna.py \
+	  --lef build/part/acq_part.lef --db build/part/6_final.odb
+
+check-abstract-antenna-top: build/top/acq_top.lef
+	$(CHECK) check_abstract_antenna $(CHECK_ODB) scripts/checks/check_abstract_antenna.py \
+	  --lef build/top/acq_top.lef --db build/top/6_final.odb --part-lef $(PART_VIEWS)/acq_part.lef
+
+# The antenna check on damaged copies of both abstracts
+check-abstract-antenna-test: build/part/acq_part.lef build/top/acq_top.lef
+	tests/checks/test_check_abstract_antenna.sh build/part/acq_part.lef build/part/6_final.odb
+	tests/checks/test_check_abstract_antenna.sh build/top/acq_top.lef build/top/6_final.odb $(PART_VIEWS)/acq_part.lef
 
 check-tests:
 	for test in tests/checks/test_*.sh; do $$test || exit 1; done
