@@ -3,13 +3,10 @@
 # Antenna areas of an abstract's signal pins
 # ==============================================================================
 
-# The sourcing stage has read its database (block, tech, dbu) and written
-# the abstract antenna_abstract. The masters' antenna data come from the LEF
-# views antenna_views, the files that the level was built with.
-
 # ------------------------------------------------------------------------------
 # Masters' antenna data
 # ------------------------------------------------------------------------------
+# Read from the LEF views that the level was built with (antenna_views)
 # Gate area is taken from the OXIDE1 model alone, the only one the kit uses.
 # Every terminal counts with what its view declares, whatever its direction:
 # in the kit only outputs and the antenna diode declare diffusion, and only
@@ -51,10 +48,17 @@ foreach view $antenna_views {
   close $file
 }
 
-foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  if {$master ni $view_masters} {
-    error "abstract_antenna: master $master of [$inst getName] is in none of $antenna_views"
+# A block's view without any antenna area, such as a partition abstract
+# from before antenna data, would hide its gates
+foreach master [lsort -unique [lmap inst [$block getInsts] {$inst getMaster}]] {
+  set name [$master getName]
+  if {$name ni $view_masters} {
+    error "abstract_antenna: master $name is in none of $antenna_views"
+  }
+  set declared [concat [dict keys [dict filter $terminal_gate key $name/*]] \
+                       [dict keys [dict filter $terminal_diff key $name/*]]]
+  if {[$master isBlock] && ![llength $declared]} {
+    error "abstract_antenna: the view of $name declares no antenna areas"
   }
 }
 

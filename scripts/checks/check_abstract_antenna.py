@@ -104,6 +104,8 @@ def terminal_areas(mterm, part_pins):
         declared = part_pins[master.getName()].get(mterm.getName())
         if declared is None:
             raise CannotRun(f"{master.getName()} abstract has no pin {mterm.getName()}")
+        if mterm.getSigType() not in ("POWER", "GROUND") and (declared["gate"] is None or declared["diff"] is None):
+            raise CannotRun(f"{master.getName()} abstract declares no gate or diffusion area on {mterm.getName()}")
         return declared["gate"] or 0.0, declared["diff"] or 0.0
     gate = 0.0
     if mterm.hasDefaultAntennaModel():
@@ -172,6 +174,9 @@ def main(report):
     report.figure("database", arguments.db)
     if part_pins is not None:
         report.figure("partition_abstract", arguments.part_lef)
+        for macro, macro_pins in part_pins.items():
+            if all(entry["gate"] is None and entry["diff"] is None for entry in macro_pins.values()):
+                raise CannotRun(f"{arguments.part_lef} declares no antenna area on {macro}")
 
     signal_bterms = [bterm for bterm in block.getBTerms() if bterm.getSigType() not in ("POWER", "GROUND")]
     signal_pins = {name for name, entry in pins.items() if entry["use"] not in ("POWER", "GROUND")}
