@@ -369,6 +369,16 @@ check-abstract-antenna-test: build/part/acq_part.lef build/top/acq_top.lef
 check-tests:
 	for test in tests/checks/test_*.sh; do $$test || exit 1; done
 
+# Partition-pin diodes that the routed top's antenna check still needs, with
+# the partition's abstract declaring its antenna areas; a figure, no verdict
+.PHONY: partition-diodes
+partition-diodes: build/top/6_final.odb
+	@mkdir -p build/top/reports build/top/logs
+	DIODES_DB=build/top/6_final.odb DIODES_OUT=build/top/reports/partition_diodes.rpt \
+	  openroad -no_splash -no_init -exit -threads $(TOP_THREADS) scripts/diagnostics/partition_diodes.tcl \
+	  > build/top/logs/partition_diodes.log 2>&1 || { tail -n 20 build/top/logs/partition_diodes.log; exit 1; }
+	cat build/top/reports/partition_diodes.rpt
+
 # ------------------------------------------------------------------------------
 # Sign-off: both levels to GDS, the command, then the own checks
 # ------------------------------------------------------------------------------

@@ -14,6 +14,12 @@ set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
 # ------------------------------------------------------------------------------
 set density 0.60
 source flow/rules/padding.tcl
+
+# Spare groups go in first and are fixed, so that the logic places round them
+set db [ord::get_db]
+source flow/common/spares.tcl
+insert_spares 140.0 140.0 100.0 clk $build/spares_fixed.tsv
+
 global_placement -skip_io -density $density
 place_pins -hor_layers Metal3 -ver_layers {Metal2 Metal4} -min_distance 0.96
 global_placement -timing_driven -density $density

@@ -12,8 +12,12 @@ set band_height [expr {round(40.0 * $dbu)}]
 set core        [$block getCoreArea]
 
 set scan_flops {}
+# Spare flops hold their scan pins at ties and join no chain
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[string match spare_* [$inst getName]]} {
+    continue
+  }
   if {[$master findMTerm SCD] ne "NULL" && [$master findMTerm SCE] ne "NULL"} {
     set location [$inst getLocation]
     set band     [expr {([$core yMax] - [lindex $location 1]) / $band_height}]

@@ -129,6 +129,16 @@ foreach part [$block getInsts] {
 }
 
 # ------------------------------------------------------------------------------
+# Spare groups
+# ------------------------------------------------------------------------------
+# Over the spine and the top block, fixed before global placement so that the
+# logic places round them and round the stage blocks
+set db  [ord::get_db]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+source flow/common/spares.tcl
+insert_spares 190.0 117.0 100.0 core_clk $top_build/spares_fixed.tsv
+
+# ------------------------------------------------------------------------------
 # Density limits for global placement
 # ------------------------------------------------------------------------------
 # The band between the ring rows and the pocket east of the upper row reach

@@ -84,8 +84,9 @@ proc output_net {inst} {
 # Scan flops by domain
 # ------------------------------------------------------------------------------
 set domain_flops [dict create]
+# Spare flops hold their scan pins at ties and join no chain
 foreach inst [$block getInsts] {
-    if {[$inst findITerm SCD] eq "NULL"} continue
+    if {[$inst findITerm SCD] eq "NULL" || [string match spare_* [$inst getName]]} continue
     set clock [clock_source [$inst findITerm CLK]]
     if {![dict exists $scan_chains $clock]} {
         error "scan flop [$inst getName] is clocked from '$clock', which has no top chain"
@@ -218,7 +219,7 @@ dict for {clock flops} $domain_flops {
 
 foreach inst [$block getInsts] {
     set scan_in [$inst findITerm SCD]
-    if {$scan_in ne "NULL" && [$scan_in getNet] eq "NULL"} {
+    if {$scan_in ne "NULL" && [$scan_in getNet] eq "NULL" && ![string match spare_* [$inst getName]]} {
         error "scan flop [$inst getName] is left out of every chain"
     }
 }
