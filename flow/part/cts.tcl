@@ -41,7 +41,7 @@ if {[llength $sram_clocks] != 3} {
 # ------------------------------------------------------------------------------
 # The spare groups cover the whole partition, empty rows included. As sinks
 # of the ungated domain they would stretch its subtree over the outline and
-# double the skew (run R26, trial T1: 0.255 ns against 0.116). Each spare flop's clock pin
+# double the skew (a trial of this run's flow). Each spare flop's clock pin
 # is taken off here and joins the nearest leaf once the tree is built.
 set spare_clocks {}
 foreach iterm [net_loads [$block findNet clk]] {
