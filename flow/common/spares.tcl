@@ -177,6 +177,16 @@ proc spare_create {n cells clock_net} {
   }
   [[$block findInst ${prefix}_flop] findITerm CLK] connect $clock_net
 
+  # global_connect passes do-not-touch cells by, so the supplies are tied here
+  foreach cell $cells {
+    foreach iterm [[$block findInst ${prefix}_[lindex $cell 0]] getITerms] {
+      switch [$iterm getSigType] {
+        POWER  { $iterm connect [$block findNet VDD] }
+        GROUND { $iterm connect [$block findNet VSS] }
+      }
+    }
+  }
+
   # Repair leaves the group alone. The tree builder stops on a flop that it
   # may not touch (ODB-0370), so the flop stays free.
   foreach net $nets {
@@ -318,8 +328,6 @@ proc insert_spares {pitch_x pitch_y reach clock_name list_file} {
       incr index
     }
   }
-  global_connect
-
   # Fixed list and figures
   set area 0.0
   set file [open $list_file w]

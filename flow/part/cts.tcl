@@ -37,19 +37,22 @@ if {[llength $sram_clocks] != 3} {
 }
 
 # ------------------------------------------------------------------------------
-# Spare flops off the tree
+# Spare flops in a domain of their own
 # ------------------------------------------------------------------------------
 # The spare groups cover the whole partition, empty rows included. As sinks
 # of the ungated domain they would stretch its subtree over the outline and
-# double the skew (a trial of this run's flow). Each spare flop's clock pin
-# is taken off here and joins the nearest leaf once the tree is built.
-set spare_clocks {}
+# double the skew (run R26, trial T1), and hung on the nearest leaves they
+# would take the edges of functional clock gates. They get an ungated domain
+# of their own, rooted at their centre and balanced like the others.
+set spare_pins {}
 foreach iterm [net_loads [$block findNet clk]] {
   if {[string match spare_* [[$iterm getInst] getName]]} {
-    lappend spare_clocks $iterm
-    $iterm disconnect
+    lappend spare_pins $iterm
   }
 }
+lassign [instance_centroid $spare_pins] x y
+set spare_root [place_cell sg13g2_buf_16 clk_spare_root $x $y]
+drive_loads clk_spare [$spare_root findITerm X] $spare_pins
 
 # ------------------------------------------------------------------------------
 # Clock gates at their registers
@@ -90,7 +93,7 @@ drive_loads clk_ungated [$ungated_root findITerm X] $ungated
 # feeder of its own.
 set large_roots {}
 set small_roots {}
-foreach pin [concat $gate_pins [list [$ungated_root findITerm A]]] {
+foreach pin [concat $gate_pins [list [$ungated_root findITerm A] [$spare_root findITerm A]]] {
   set inst   [$pin getInst]
   set output [$inst findITerm [expr {[$inst findITerm GCLK] ne "NULL" ? "GCLK" : "X"}]]
   if {[llength [net_loads [$output getNet]]] >= 400} {
@@ -140,7 +143,7 @@ foreach name {clk_spread clk_feed_west clk_feed_east} {
 # ------------------------------------------------------------------------------
 # Subtrees
 # ------------------------------------------------------------------------------
-set domain_nets [list clk_ungated]
+set domain_nets [list clk_ungated clk_spare]
 foreach gate $gates {
   lappend domain_nets [[[$gate findITerm GCLK] getNet] getName]
 }
@@ -237,28 +240,6 @@ foreach entry $sram_clocks {
 }
 
 # ------------------------------------------------------------------------------
-# Spare flops on the register tree
-# ------------------------------------------------------------------------------
-# Each joins the nearest leaf of any domain with room under the fanout limit,
-# where it is a balanced sink for a metal-only fix
-set leaves {}
-foreach name $domain_nets {
-  lappend leaves {*}[tree_leaves [$block findNet $name]]
-}
-set spare_distances {}
-foreach iterm $spare_clocks {
-  lassign [nearest_leaf $iterm $leaves $cluster_size] best best_distance
-  if {$best eq ""} {
-    error "cts: no leaf has room for [[$iterm getInst] getName]"
-  }
-  $iterm connect $best
-  lappend spare_distances [expr {double($best_distance) / $dbu}]
-}
-set spare_report [format "%d spare flops on leaves, driver %.0f um away at most" \
-  [llength $spare_clocks] [tcl::mathfunc::max 0 {*}$spare_distances]]
-puts $spare_report
-
-# ------------------------------------------------------------------------------
 # Tree before repair
 # ------------------------------------------------------------------------------
 # Trunk cells leave blocked phases and are fixed before repair legalises
@@ -291,7 +272,7 @@ foreach inst [$block getInsts] {
     clkbuf*          { dict incr counts builder }
     clk_branch_leaf* { dict incr counts branch }
     clk_delay*       { dict incr counts delay }
-    clk_root - clk_centre - clk_feeder_* - clk_ungated_root { dict incr counts top }
+    clk_root - clk_centre - clk_feeder_* - clk_ungated_root - clk_spare_root { dict incr counts top }
   }
 }
 set file [open $build/reports/4_cts_tree.rpt w]
@@ -299,7 +280,7 @@ puts $file "Tree cells: [dict get $counts top] top, [dict get $counts builder] s
   [dict get $counts branch] branch leaves, [dict get $counts delay] domain delay"
 puts $file ""
 puts $file "Top of the tree (um):"
-foreach name {clk_root clk_centre clk_feeder_west clk_feeder_east clk_ungated_root} {
+foreach name {clk_root clk_centre clk_feeder_west clk_feeder_east clk_ungated_root clk_spare_root} {
   lassign [[$block findInst $name] getLocation] x y
   puts $file [format "  %-18s %8.1f %8.1f" $name [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
 }
@@ -308,8 +289,6 @@ puts $file "SRAM clock pins:"
 foreach line $sram_report {
   puts $file "  $line"
 }
-puts $file ""
-puts $file "Spare flops: $spare_report"
 puts $file ""
 puts $file "Domains before repair (mean slow-corner latency in ns before and after the"
 puts $file "domain delay, and the delay buffers added):"

@@ -21,6 +21,11 @@ source flow/common/spares.tcl
 insert_spares 140.0 140.0 100.0 clk $build/spares_fixed.tsv
 
 global_placement -skip_io -density $density
+
+# The clock's trunk climbs to Metal4 right above its pin, so the pin keeps a
+# fixed place midway between two reserved columns (x = 1.92 j um). Left to
+# the pin placer, it landed on one when the spare groups came in (run R26).
+place_pin -pin_name clk -layer Metal2 -location {150.72 921.96} -pin_size {0.20 0.72}
 place_pins -hor_layers Metal3 -ver_layers {Metal2 Metal4} -min_distance 0.96
 global_placement -timing_driven -density $density
 
