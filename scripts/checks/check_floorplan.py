@@ -87,6 +87,7 @@ def main(report):
     targets = checklib.load_targets(arguments.targets)
     kit = targets["kit"]
     level = targets[arguments.level]
+    spare_prefix = targets["spares"]["prefix"]
     design, block = checklib.open_design(arguments.database, [kit["stdcell_liberty"]["slow"]])
     netlist = checklib.Netlist(design, block, kit)
     tech = block.getTech()
@@ -142,6 +143,7 @@ def main(report):
 
     macro_area = sum(slab_area(core_slabs, rect_of(inst.getBBox())) for inst in macros)
     cell_area = area(cells)
+    spares = [inst for inst in cells if plain_name(inst.getName()).startswith(spare_prefix)]
     tap_area = area(taps)
     free_area = core_area - macro_area
     utilization = 100.0 * cell_area / free_area
@@ -154,6 +156,7 @@ def main(report):
     report.figure("fill_and_decap_cells", len(fill))
     report.figure("tap_cells", len(taps))
     report.figure("utilization_pct", utilization)
+    report.figure("utilization_without_spares_pct", 100.0 * (cell_area - area(spares)) / free_area)
     report.figure("utilization_basis", "cells without fill, tap or decap / (core - macro footprints)")
     report.figure("signoff_utilisation_pct", signoff_utilisation)
     report.figure("signoff_utilisation_basis", "(cells + taps + macros) / core")
@@ -440,15 +443,18 @@ def main(report):
     # ------------------------------------------------------------------------------
     scan = level["scan"]
     first_stage = re.compile(kit["sync_first_stage"])
-    scan_flops, plain_flops = [], []
+    scan_flops, plain_flops, spare_flops = [], [], set()
     for inst in block.getInsts():
         kind = netlist.kind(inst.getMaster())
-        if kind == "scan_flop":
+        if kind in ("scan_flop", "flop") and plain_name(inst.getName()).startswith(spare_prefix):
+            spare_flops.add(inst.getId())
+        elif kind == "scan_flop":
             scan_flops.append(inst)
         elif kind == "flop":
             plain_flops.append(plain_name(inst.getName()))
     first_stages = [inst for inst in scan_flops if first_stage.search(plain_name(inst.getName()))]
     report.figure("scan_flops", len(scan_flops))
+    report.figure("spare_flops_excluded", f"{len(spare_flops)}, held at tie cells for metal-only fixes")
     report.figure("flops_without_scan", len(plain_flops))
     report.figure("synchroniser_first_stages", len(first_stages))
     if plain_flops:
@@ -493,6 +499,8 @@ def main(report):
         if flops and first_stage.search(last):
             report.fail(label, f"ends on a synchroniser's first stage {last}")
         for inst in flops:
+            if inst.getId() in spare_flops:
+                report.fail(label, f"holds the spare flop {plain_name(inst.getName())}")
             if inst.getId() in chained:
                 report.fail(label, f"{plain_name(inst.getName())} is also in chain {chained[inst.getId()]}")
             chained[inst.getId()] = port

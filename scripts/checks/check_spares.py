@@ -284,7 +284,8 @@ def main(report):
                   + (f", {min(clock_buffers)} to {max(clock_buffers)} buffers from the port" if clock_buffers else ""))
     report.figure("spare_outputs_connected", len(connected_outputs))
     if off_tie:
-        report.fail("spare_inputs", f"{len(off_tie)} of {inputs} spare inputs not on a tie of their group: {listed(off_tie)}")
+        report.fail("spare_inputs", f"{len(off_tie)} of {inputs} spare inputs not on a tie of their group: "
+                    f"{listed(off_tie)}")
     if tie_problems:
         report.fail("tie_nets", f"{len(tie_problems)} tie connections outside the group: {listed(tie_problems)}")
     if clock_problems:

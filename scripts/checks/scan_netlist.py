@@ -32,9 +32,14 @@ def main(report):
         entry = ports.setdefault(base, {"direction": bterm.getIoType(), "width": 0, "bus": bit is not None})
         entry["width"] = max(entry["width"], (bit or 0) + 1)
 
+    spare_prefix = targets["spares"]["prefix"]
     chains = {}
     for expected in level["scan"]["chains"]:
         chain = netlist.trace_chain(expected["port"], level.get("partition_master"))
+        spares = [plain_name(inst.getName()) for inst in chain["flops"]
+                  if plain_name(inst.getName()).startswith(spare_prefix)]
+        if spares and not chain["problem"]:
+            chain["problem"] = f"holds {len(spares)} spare flops, first {spares[0]}"
         chains[expected["port"]] = {
             "flops": len(chain["flops"]),
             "inversions": chain["inversions"],
@@ -44,12 +49,21 @@ def main(report):
         }
         report.figure(f"walk_chain_{expected['port']}", f"{len(chain['flops'])} flops"
                       + (f", {chain['problem']}" if chain["problem"] else ""))
-    scan_flops = sum(1 for inst in block.getInsts() if netlist.kind(inst.getMaster()) == "scan_flop")
+    # Spare flops are held at tie cells for metal-only fixes and belong to no chain
+    scan_flops, spare_flops = 0, 0
+    for inst in block.getInsts():
+        if netlist.kind(inst.getMaster()) != "scan_flop":
+            continue
+        if plain_name(inst.getName()).startswith(spare_prefix):
+            spare_flops += 1
+        else:
+            scan_flops += 1
     report.figure("walk_scan_flops", scan_flops)
+    report.figure("walk_spare_flops", spare_flops)
 
     with open(summary_path, "w") as handle:
-        json.dump({"design": block.getName(), "ports": ports, "chains": chains, "scan_flops": scan_flops},
-                  handle, indent=1)
+        json.dump({"design": block.getName(), "ports": ports, "chains": chains, "scan_flops": scan_flops,
+                   "spare_flops": spare_flops}, handle, indent=1)
 
 
 checklib.run("scan_netlist", main)

@@ -82,8 +82,11 @@ def main(report):
         expected[port] = (length, inversions % 2)
     longest = max(length for length, _ in expected.values())
     report.figure("scan_flops_walked", sum(length for length, _ in expected.values()))
-    scan_flops = own["scan_flops"] + (4 * summaries["part"]["scan_flops"] if arguments.level == "top" else 0)
+    partitions = len(targets["flat"]["partitions"]) if arguments.level == "top" else 0
+    scan_flops = own["scan_flops"] + partitions * summaries["part"]["scan_flops"]
+    spare_flops = own["spare_flops"] + partitions * summaries["part"]["spare_flops"]
     report.figure("scan_flops_in_netlist", scan_flops)
+    report.figure("spare_flops_excluded", f"{spare_flops}, held at tie cells for metal-only fixes")
 
     # ------------------------------------------------------------------------------
     # Cell models from Liberty
