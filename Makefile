@@ -218,9 +218,9 @@ define mode_sdc
 endef
 
 # Hand-off files of design $(1), and the read-back's scripts
-HANDOFF_FILES = $(1).gds $(1).lef $(1).v $(1).func.sdc $(1).shift.sdc \
+HANDOFF_FILES = $(1).gds $(1).lef $(1).v $(1).func.sdc $(1).shift.sdc $(1).spares.tsv \
                 $(foreach corner,slow typ fast,$(1)_$(corner).lib $(1)_$(corner).spef)
-HANDOFF_CHECK = scripts/handoff/check.sh scripts/handoff/gds.py \
+HANDOFF_CHECK = scripts/handoff/check.sh scripts/handoff/gds.py scripts/handoff/spare_list.py \
                 $(call tcl_inputs,scripts/handoff/views.tcl scripts/handoff/netlist.tcl)
 
 # Hand-off of design $(1) from build folder $(2) into $(3), with the Liberty
@@ -233,6 +233,7 @@ define handoff_level
 	cp $(2)/$(1).lef $(2)/$(1)_slow.lib $(2)/$(1)_typ.lib $(2)/$(1)_fast.lib $(3)/
 	cp $(2)/6_final.v $(3)/$(1).v
 	for corner in slow typ fast; do cp $(2)/6_final_$$corner.spef $(3)/$(1)_$$corner.spef; done
+	openroad -python -no_splash -exit scripts/handoff/spare_list.py write $(2)/6_final.odb $(3)/$(1).spares.tsv
 	$(call mode_sdc,$(2)/6_final.odb,$(4),$(2)/6_final_slow.spef,constraints/$(1).func.sdc,$(3)/$(1).func.sdc)
 	$(call mode_sdc,$(2)/6_final.odb,$(4),$(2)/6_final_slow.spef,constraints/$(1).shift.sdc,$(3)/$(1).shift.sdc)
 	scripts/handoff/check.sh $(1) $(3) $(2)/logs/handoff $(5)
@@ -314,7 +315,7 @@ CHECK     = scripts/checks/guard.sh
 CHECK_ODB = openroad -python -no_splash -exit
 
 .PHONY: check-abstract-top check-floorplan-part check-floorplan-part-routed check-floorplan-top check-scan-part check-scan-top \
-        check-clock-part check-clock-flat check-flat-timing check-tm2 check-tests
+        check-clock-part check-clock-flat check-flat-timing check-tm2 check-spares-part check-spares-top check-tests
 
 check-floorplan-part: build/part/3_place.odb
 	$(CHECK) check_floorplan $(CHECK_ODB) scripts/checks/check_floorplan.py part build/part/3_place.odb
@@ -351,6 +352,14 @@ check-abstract-top: build/top/acq_top.lef
 	$(CHECK) check_abstract_top $(CHECK_ODB) scripts/checks/check_abstract_top.py --lef build/top/acq_top.lef \
 	  --db build/top/6_final.odb --rules $${rules:-build/top/6_final.rules.rpt}
 
+# Spare groups of each routed level against the list of the places that they
+# were fixed at
+check-spares-part:
+	$(CHECK) check_spares $(CHECK_ODB) scripts/checks/check_spares.py part build/part/6_final.odb build/part/spares_fixed.tsv
+
+check-spares-top:
+	$(CHECK) check_spares $(CHECK_ODB) scripts/checks/check_spares.py top build/top/6_final.odb build/top/spares_fixed.tsv
+
 check-tests:
 	for test in tests/checks/test_*.sh; do $$test || exit 1; done
 
@@ -363,7 +372,7 @@ check-tests:
 SIGNOFF_OUT   := build/signoff
 SIGNOFF_STEPS  = signoff-part signoff-top part-rules top-rules check-floorplan-part-routed check-floorplan-top \
                  check-scan-part check-scan-top check-clock-part check-clock-flat check-flat-timing \
-                 check-tm2 check-abstract-top fourstate
+                 check-tm2 check-abstract-top check-spares-part check-spares-top fourstate
 
 .PHONY: signoff signoff-build signoff-part signoff-top
 signoff: signoff-build

@@ -22,7 +22,7 @@ fail() {
 
 # Every file present and not empty
 files=("$folder/$design.gds" "$folder/$design.lef" "$folder/$design.v"
-       "$folder/$design.func.sdc" "$folder/$design.shift.sdc")
+       "$folder/$design.func.sdc" "$folder/$design.shift.sdc" "$folder/$design.spares.tsv")
 for corner in slow typ fast; do
   files+=("$folder/${design}_$corner.lib" "$folder/${design}_$corner.spef")
 done
@@ -47,12 +47,13 @@ step() {
     tail -n 20 "$log"
     fail "$name read-back, status $status (log $log)"
   fi
-  grep -E '^(lef|liberty|netlist|sdc|gds) |^Found .* drivers' "$log"
+  grep -E '^(lef|liberty|netlist|sdc|gds|spares) |^Found .* drivers' "$log"
 }
 
 export HANDOFF_FOLDER=$folder HANDOFF_DESIGN=$design HANDOFF_BLOCKS="${blocks[*]}"
 step views   openroad -no_splash -no_init -exit "$here/views.tcl"
 step netlist openroad -no_splash -no_init -exit "$here/netlist.tcl"
+step spares  python3 "$here/spare_list.py" check "$folder/$design.spares.tsv" "$folder/$design.v"
 names=()
 for block in "${blocks[@]}"; do
   names+=("$(basename "$block")")
