@@ -8,6 +8,9 @@ import sys
 import odb
 from openroad import Design, Tech
 
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "../../scripts/checks"))
+import checklib  # noqa: E402
+
 level, source, out_dir = sys.argv[1:4]
 liberty = os.path.expandvars("$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib")
 os.makedirs(out_dir, exist_ok=True)
@@ -121,6 +124,24 @@ def chain_ends_on_first_stage(design, block):
     return f"chain_{port.getName()[9:-1]}"
 
 
+def spare_on_chain(design, block):
+    # ... P -> F ... becomes ... P -> spare -> F ...
+    prefix = checklib.load_targets()["spares"]["prefix"]
+    spare = find_flop(block, lambda inst: inst.getName().startswith(prefix))
+    flop = find_flop(block, lambda inst: not inst.getName().startswith(prefix) and "first_stage" not in inst.getName()
+                     and inst.findITerm("SCD").getNet() is not None)
+    previous_net = scan_predecessor_net(flop)
+    # Spares are do-not-touch, which blocks every edit
+    spare.setDoNotTouch(False)
+    spare.findITerm("SCD").disconnect()
+    spare.findITerm("SCD").connect(previous_net)
+    spare_output = odb.dbNet.create(block, "damage_spare_output")
+    spare.findITerm("Q").connect(spare_output)
+    flop.findITerm("SCD").disconnect()
+    flop.findITerm("SCD").connect(spare_output)
+    return "chain_[0-9]*: holds the spare flop"
+
+
 # ------------------------------------------------------------------------------
 # Partition damages
 # ------------------------------------------------------------------------------
@@ -202,7 +223,7 @@ def partition_chains_swapped(design, block):
 
 damages = {
     "part": [fewer_cells, cell_in_keepout, map_flipped, pin_off_zone, routing_above_metal5,
-             signal_wire_on_topmetal2, topmetal2_strap, chain_cut, chain_ends_on_first_stage],
+             signal_wire_on_topmetal2, topmetal2_strap, chain_cut, chain_ends_on_first_stage, spare_on_chain],
     "top": [partition_turned, wide_channel, cell_in_notch, cell_in_keepout, link_pin_west,
             routing_above_metal5, topmetal2_strap, mixed_clock, partition_chains_swapped,
             chain_ends_on_first_stage],

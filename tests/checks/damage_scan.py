@@ -59,8 +59,23 @@ def chain_cut(block):
     return "chain_0"
 
 
+def spare_on_chain(block):
+    # ... P -> F ... becomes ... P -> spare -> F ...
+    prefix = checklib.load_targets()["spares"]["prefix"]
+    spare = [inst for inst in block.getInsts()
+             if inst.getName().startswith(prefix) and inst.findITerm("SCD") is not None][0]
+    flop = chain_flops(block, 0)[600]
+    # Spares are do-not-touch, which blocks every edit
+    spare.setDoNotTouch(False)
+    reconnect(spare.findITerm("SCD"), flop.findITerm("SCD").getNet())
+    spare_output = odb.dbNet.create(block, "damage_spare_output")
+    spare.findITerm("Q").connect(spare_output)
+    reconnect(flop.findITerm("SCD"), spare_output)
+    return "chain_0"
+
+
 with open(os.path.join(out_dir, "expected.txt"), "w") as expected:
-    for damage in (enable_tied_low, flop_skipped, chain_cut):
+    for damage in (enable_tied_low, flop_skipped, chain_cut, spare_on_chain):
         design, block = load()
         miss = damage(block)
         path = os.path.join(out_dir, f"{damage.__name__}.odb")

@@ -24,10 +24,15 @@ def load():
 
 
 def groups(block):
+    # The insertion marks spares and their tie nets do-not-touch, which blocks every edit
     found = {}
     for inst in block.getInsts():
         name = pattern.fullmatch(checklib.plain_name(inst.getName()))
         if name:
+            inst.setDoNotTouch(False)
+            for iterm in inst.getITerms():
+                if iterm.getNet() is not None:
+                    iterm.getNet().setDoNotTouch(False)
             found.setdefault(name.group(1), {})[name.group(2)] = inst
     if not found:
         raise RuntimeError(f"{source} holds no spare group")

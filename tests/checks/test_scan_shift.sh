@@ -25,6 +25,8 @@ expect_fail flop_skipped "chain_1: the pattern arrives after" \
   python3 scripts/checks/scan_shift.py part "$out/databases/flop_skipped.odb" --out "$out/flop_skipped"
 expect_fail chain_cut "chain_0: the pattern never" \
   python3 scripts/checks/scan_shift.py part "$out/databases/chain_cut.odb" --out "$out/chain_cut"
+expect_fail spare_on_chain "chain_0: the netlist walk finds it broken (holds 1 spare flops" \
+  python3 scripts/checks/scan_shift.py part "$out/databases/spare_on_chain.odb" --out "$out/spare_on_chain"
 expect_fail missing_database "scan_shift" \
   python3 scripts/checks/scan_shift.py part "$out/none.odb" --out "$out/missing"
 expect_fail top_without_partition "scan_shift" \
