@@ -51,6 +51,10 @@ abstract.
    * - constraints
      - ``acq_top.func.sdc``, ``acq_top.shift.sdc``
      - resolved constraints of each mode (section 6)
+   * - spare cells
+     - ``acq_top.spares.tsv``
+     - every spare cell and tie for metal-only fixes, all named ``spare_``: instance, master,
+       lower-left corner in um and orientation, as placed in the final database
 
 The partition's views have the same names with ``acq_part``. They matter to the chip only if the
 partition is reused on its own.

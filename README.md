@@ -125,6 +125,7 @@ same names with `acq_part` in build/handoff/acq_part.
 | netlist | build/handoff/acq_top/acq_top.v |
 | parasitics, a corner each | build/handoff/acq_top/acq_top_slow.spef, _typ.spef, _fast.spef |
 | constraints, resolved a mode | build/handoff/acq_top/acq_top.func.sdc, acq_top.shift.sdc |
+| spare cells for metal-only fixes | build/handoff/acq_top/acq_top.spares.tsv |
 | checksums | build/handoff/acq_top/acq_top.sha256 |
 
 The rules report of R25's routed databases, as `make rules-report` writes it, is
