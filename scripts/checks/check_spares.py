@@ -45,23 +45,29 @@ def read_fixed_list(path):
 
 
 def clock_source(netlist, net):
-    """Port behind a clock net through buffers alone: (port, buffers, problem)."""
-    buffers = 0
+    """Port behind a clock net through buffers and clock gates:
+    (port, buffers, gates, problem)."""
+    buffers, gates = 0, []
     for _ in range(100):
         if net is None:
-            return None, buffers, "unconnected"
+            return None, buffers, gates, "unconnected"
         ports = [bterm for bterm in net.getBTerms() if bterm.getIoType() == "INPUT"]
         if ports:
-            return plain_name(ports[0].getName()), buffers, None
+            return plain_name(ports[0].getName()), buffers, gates, None
         drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
         if len(drivers) != 1:
-            return None, buffers, f"net {plain_name(net.getName())} has {len(drivers)} drivers"
+            return None, buffers, gates, f"net {plain_name(net.getName())} has {len(drivers)} drivers"
         inst = drivers[0].getInst()
-        if netlist.kind(inst.getMaster()) != "buffer":
-            return None, buffers, f"driven by {plain_name(inst.getName())} ({inst.getMaster().getName()})"
+        kind = netlist.kind(inst.getMaster())
+        if kind == "gate":
+            gates.append(plain_name(inst.getName()))
+            net = inst.findITerm(netlist.gates[inst.getMaster().getName()][0]).getNet()
+            continue
+        if kind != "buffer":
+            return None, buffers, gates, f"driven by {plain_name(inst.getName())} ({inst.getMaster().getName()})"
         net = netlist.single_input(inst).getNet()
         buffers += 1
-    return None, buffers, "no port within 100 buffers"
+    return None, buffers, gates, "no port within 100 stages"
 
 
 def lattice_points(rows, lattice, excluded):
@@ -112,6 +118,7 @@ def main(report):
     mix = spares["mix"]
     ties = set(spares["ties"])
     clocked = spares["clocked"]
+    through_gates = spares["clock_through_gates"]
     clock_port = targets["clock"]["core_clock"][arguments.level]
     fixed = read_fixed_list(arguments.fixed_list)
     design, block = checklib.open_design(arguments.database, [kit["stdcell_liberty"]["slow"]])
@@ -225,7 +232,7 @@ def main(report):
     group_of = {inst.getId(): number for number, members in groups.items() for inst in members.values()}
     tie_ids = {inst.getId() for members in groups.values() for role, inst in members.items() if role in ties}
     off_tie, clock_problems, connected_outputs, tie_problems = [], [], [], []
-    inputs, clock_buffers, tie_loads = 0, [], []
+    inputs, clock_buffers, tie_loads, behind_gates = 0, [], [], {}
     for number, members in sorted(groups.items()):
         for role, inst in sorted(members.items()):
             name = plain_name(inst.getName())
@@ -261,11 +268,15 @@ def main(report):
                     continue
                 inputs += 1
                 if clocked.get(role) == pin:
-                    port, buffers, problem = clock_source(netlist, net)
+                    port, buffers, gates, problem = clock_source(netlist, net)
                     if port != clock_port:
                         clock_problems.append(f"{name}/{pin} {problem or 'reaches port ' + port}")
-                    else:
-                        clock_buffers.append(buffers)
+                        continue
+                    clock_buffers.append(buffers)
+                    for gate in gates:
+                        behind_gates[gate] = behind_gates.get(gate, 0) + 1
+                    if gates and not through_gates:
+                        clock_problems.append(f"{name}/{pin} behind {' and '.join(gates)}")
                     continue
                 drivers = [other for other in net.getITerms() if other.isOutputSignal()] if net else []
                 if net is None:
@@ -282,6 +293,8 @@ def main(report):
         report.figure("tie_net_loads", f"{min(tie_loads)} to {max(tie_loads)}")
     report.figure("spare_flop_clocks", f"{len(clock_buffers)} on {clock_port}"
                   + (f", {min(clock_buffers)} to {max(clock_buffers)} buffers from the port" if clock_buffers else ""))
+    report.figure("spare_flops_behind_gates", f"{sum(behind_gates.values())}"
+                  + "".join(f", {count} behind {gate}" for gate, count in sorted(behind_gates.items())))
     report.figure("spare_outputs_connected", len(connected_outputs))
     if off_tie:
         report.fail("spare_inputs", f"{len(off_tie)} of {inputs} spare inputs not on a tie of their group: "
@@ -289,7 +302,7 @@ def main(report):
     if tie_problems:
         report.fail("tie_nets", f"{len(tie_problems)} tie connections outside the group: {listed(tie_problems)}")
     if clock_problems:
-        report.fail("spare_clock", f"{len(clock_problems)} spare clocks not on the {clock_port} tree: "
+        report.fail("spare_clock", f"{len(clock_problems)} spare clocks not on the ungated {clock_port} tree: "
                     f"{listed(clock_problems)}")
     if connected_outputs:
         report.fail("spare_outputs", f"{len(connected_outputs)} spare outputs connected: {listed(connected_outputs)}")

@@ -90,7 +90,7 @@ def signal_wire_on_topmetal2(design, block):
 
 
 def chain_cut(design, block):
-    flop = find_flop(block, lambda inst: "first_stage" not in inst.getName())
+    flop = find_flop(block, lambda inst: "first_stage" not in inst.getName() and not inst.isDoNotTouch())
     dangling = odb.dbNet.create(block, "damage_dangling")
     scan_data = flop.findITerm("SCD")
     scan_data.disconnect()
@@ -131,8 +131,9 @@ def spare_on_chain(design, block):
     flop = find_flop(block, lambda inst: not inst.getName().startswith(prefix) and "first_stage" not in inst.getName()
                      and inst.findITerm("SCD").getNet() is not None)
     previous_net = scan_predecessor_net(flop)
-    # Spares are do-not-touch, which blocks every edit
+    # Spares and their tie nets are do-not-touch, which blocks every edit
     spare.setDoNotTouch(False)
+    spare.findITerm("SCD").getNet().setDoNotTouch(False)
     spare.findITerm("SCD").disconnect()
     spare.findITerm("SCD").connect(previous_net)
     spare_output = odb.dbNet.create(block, "damage_spare_output")
@@ -146,8 +147,9 @@ def spare_on_chain(design, block):
 # Partition damages
 # ------------------------------------------------------------------------------
 def fewer_cells(design, block):
+    # Do-not-touch cells (the spares) cannot be destroyed
     for inst in list(block.getInsts()):
-        if inst.getMaster().getName() in ("sg13g2_nand2_1", "sg13g2_nand3_1"):
+        if inst.getMaster().getName() in ("sg13g2_nand2_1", "sg13g2_nand3_1") and not inst.isDoNotTouch():
             odb.dbInst.destroy(inst)
     return "utilization_pct"
 
@@ -201,7 +203,8 @@ def mixed_clock(design, block):
     flop = None
     for inst in block.getInsts():
         clock = inst.findITerm("CLK")
-        if inst.findITerm("SCD") is not None and clock.getNet() is not None and clock.getNet() == core:
+        if inst.findITerm("SCD") is not None and clock.getNet() is not None and clock.getNet() == core \
+                and not inst.isDoNotTouch():
             flop = inst
             break
     clock = flop.findITerm("CLK")

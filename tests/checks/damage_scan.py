@@ -65,8 +65,9 @@ def spare_on_chain(block):
     spare = [inst for inst in block.getInsts()
              if inst.getName().startswith(prefix) and inst.findITerm("SCD") is not None][0]
     flop = chain_flops(block, 0)[600]
-    # Spares are do-not-touch, which blocks every edit
+    # Spares and their tie nets are do-not-touch, which blocks every edit
     spare.setDoNotTouch(False)
+    spare.findITerm("SCD").getNet().setDoNotTouch(False)
     reconnect(spare.findITerm("SCD"), flop.findITerm("SCD").getNet())
     spare_output = odb.dbNet.create(block, "damage_spare_output")
     spare.findITerm("Q").connect(spare_output)
