@@ -162,7 +162,7 @@ def main(report):
         per_master[inst.getMaster().getName()] = per_master.get(inst.getMaster().getName(), 0) + 1
     for master in sorted(set(mix.values())):
         wanted = sum(1 for role in mix if mix[role] == master)
-        report.figure(f"cells {master}", f"{per_master.get(master, 0)} ({wanted} a group)")
+        report.figure(f"spares {master}", f"{per_master.get(master, 0)} ({wanted} a group)")
     if not groups:
         report.fail("groups", f"no instance under the prefix {spares['prefix']}")
     else:
@@ -179,19 +179,21 @@ def main(report):
     # ------------------------------------------------------------------------------
     # Area share: fill, decap, taps and antenna diodes left out
     # ------------------------------------------------------------------------------
-    cell_area = 0
+    cells, cell_area = 0, 0
     for inst in block.getInsts():
         master = inst.getMaster()
         if (master.isBlock() or not master.getType().startswith("CORE")
                 or master.getType() in kit["fill_classes"] + kit["tap_classes"] + kit["antenna_classes"]
                 or matches(master.getName(), kit["fill_masters"])):
             continue
+        cells += 1
         cell_area += master.getWidth() * master.getHeight()
     spare_area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in spare_insts)
     if cell_area == 0:
         raise CannotRun("the database has no standard cells")
     share = 100.0 * spare_area / cell_area
     report.figure("spare_area_um2", spare_area / dbu ** 2, 1)
+    report.figure("cells", f"{cells}, {len(spare_insts)} of them spares")
     report.figure("cell_area_um2", cell_area / dbu ** 2, 1)
     report.figure("spare_area_share_pct", share, 3)
     report.figure("spare_area_share_basis", "spares with ties / cells without fill, decap, tap or diodes")
