@@ -93,8 +93,9 @@ def nearest_box(points, boxes):
     nearest = numpy.empty(len(points), dtype=int)
     for start in range(0, len(points), 20000):
         chunk = points[start:start + 20000]
-        dx = numpy.maximum(0, numpy.maximum(boxes[None, :, 0] - chunk[:, None, 0], chunk[:, None, 0] - boxes[None, :, 2]))
-        dy = numpy.maximum(0, numpy.maximum(boxes[None, :, 1] - chunk[:, None, 1], chunk[:, None, 1] - boxes[None, :, 3]))
+        x, y = chunk[:, None, 0], chunk[:, None, 1]
+        dx = numpy.maximum(0, numpy.maximum(boxes[None, :, 0] - x, x - boxes[None, :, 2]))
+        dy = numpy.maximum(0, numpy.maximum(boxes[None, :, 1] - y, y - boxes[None, :, 3]))
         reach = numpy.hypot(dx, dy)
         nearest[start:start + len(chunk)] = reach.argmin(axis=1)
         distances[start:start + len(chunk)] = reach.min(axis=1)
