@@ -67,13 +67,12 @@ foreach iterm $sram_pins {
 
 # The spare groups cover the spine and the top block, empty rows included. As
 # sinks of the ungated domain they stretched its subtree over the outline and
-# made the registers 0.4 ns later (run R26, trial T2), and hung on the
-# nearest leaves they would take the edges of functional clock gates. They
-# get an ungated domain of their own on the register branch, rooted at their
-# centre and balanced like the others.
-lassign [centroid $spare_pins] x y
-set spare_root [place_cell sg13g2_buf_16 core_clk_spare_root $x $y]
-drive_loads core_clk_spare [$spare_root findITerm X] $spare_pins
+# made the registers 0.4 ns later (run R26, trial T2). In a domain of their
+# own they were the latest domain by 0.15 ns (trial T3). Their clock pins are
+# taken off here and join the tree once it is built.
+foreach iterm $spare_pins {
+    $iterm disconnect
+}
 
 # ------------------------------------------------------------------------------
 # Clock gates at their registers
@@ -93,7 +92,7 @@ lassign [centroid $registers] x y
 set ungated_root [place_cell sg13g2_buf_16 core_clk_ungated_root $x $y]
 drive_loads core_clk_ungated [$ungated_root findITerm X] $registers
 
-set branch_loads [concat $gate_pins [list [$ungated_root findITerm A] [$spare_root findITerm A]]]
+set branch_loads [concat $gate_pins [list [$ungated_root findITerm A]]]
 lassign [centroid $branch_loads] x y
 set register_root [place_cell sg13g2_buf_16 core_clk_register_root $x $y]
 drive_loads core_clk_registers [$register_root findITerm X] $branch_loads
@@ -139,7 +138,7 @@ detailed_placement
 # Subtrees
 # ------------------------------------------------------------------------------
 # With the partition's settings (flow/common/clock_tree.tcl)
-set domain_nets [list core_clk_ungated core_clk_spare]
+set domain_nets [list core_clk_ungated]
 foreach gate $gates {
     lappend domain_nets [[[$gate findITerm GCLK] getNet] getName]
 }
@@ -194,6 +193,68 @@ foreach iterm $sram_pins {
     lappend sram_report [format "%-36s on %-36s driver %.0f um away" \
         [[$iterm getInst] getName] [$best getName] [expr {double($best_distance) / $dbu}]]
 }
+detailed_placement
+
+# ------------------------------------------------------------------------------
+# Spare flops on the register tree
+# ------------------------------------------------------------------------------
+# A spare flop joins the nearest leaf of the ungated domain with room, where
+# it is a balanced sink for a metal-only fix and takes every edge. The spine
+# under the notch east of u_part3's stage block holds no register, so a spare
+# flop whose nearest such leaf lies farther than the reach gets a domain of
+# its own, rooted on the register branch and balanced like the others.
+set leaves [tree_leaves [$block findNet core_clk_ungated]]
+set leaf_reach   150.0
+set far_pins     {}
+set spare_joined 0
+set spare_farthest 0.0
+foreach iterm $spare_pins {
+    lassign [nearest_leaf $iterm $leaves $cluster_size] best best_distance
+    set distance [expr {double($best_distance) / $dbu}]
+    if {$best eq "" || $distance > $leaf_reach} {
+        lappend far_pins $iterm
+        continue
+    }
+    $iterm connect $best
+    incr spare_joined
+    set spare_farthest [expr {max($spare_farthest, $distance)}]
+}
+# The domain is built here, since a second run of the tree builder stops on
+# its delay tables (CTS-0065): each flop behind a leaf buffer of its own, the
+# leaves in x order under branch buffers of at most eight loads, the branches
+# under the domain's root.
+if {[llength $far_pins]} {
+    set far_pins [lsort -command {apply {{a b} {
+        expr {[lindex [$a getAvgXY] 1] - [lindex [$b getAvgXY] 1]}
+    }}} $far_pins]
+    set leaf_pins {}
+    set n 0
+    foreach iterm $far_pins {
+        lassign [$iterm getAvgXY] found x y
+        set leaf [place_cell sg13g2_buf_4 core_clk_spare_leaf_$n [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+        drive_loads core_clk_spare_leaf_net_$n [$leaf findITerm X] [list $iterm]
+        lappend leaf_pins [$leaf findITerm A]
+        incr n
+    }
+    set branches [expr {int(ceil([llength $leaf_pins] / double($cluster_size)))}]
+    set size     [expr {int(ceil([llength $leaf_pins] / double($branches)))}]
+    set branch_pins {}
+    for {set first 0; set n 0} {$first < [llength $leaf_pins]} {incr first $size; incr n} {
+        set group [lrange $leaf_pins $first [expr {$first + $size - 1}]]
+        lassign [centroid $group] x y
+        set branch [place_cell sg13g2_buf_16 core_clk_spare_branch_$n $x $y]
+        drive_loads core_clk_spare_branch_net_$n [$branch findITerm X] $group
+        lappend branch_pins [$branch findITerm A]
+    }
+    lassign [centroid $branch_pins] x y
+    set spare_root [place_cell sg13g2_buf_16 core_clk_spare_root $x $y]
+    drive_loads core_clk_spare [$spare_root findITerm X] $branch_pins
+    [$spare_root findITerm A] connect [$block findNet core_clk_registers]
+    lappend domain_nets core_clk_spare
+}
+set spare_report [format "%d spare flops on leaves, driver %.0f um away at most, %d in a domain of their own" \
+    $spare_joined $spare_farthest [llength $far_pins]]
+puts $spare_report
 detailed_placement
 
 # ------------------------------------------------------------------------------
@@ -341,7 +402,8 @@ puts $report "Ring bank clock pins:"
 foreach line $sram_report {
     puts $report "  $line"
 }
-
+puts $report ""
+puts $report "Spare flops: $spare_report"
 close $report
 
 report_checks -scenes slow -path_delay max -group_path_count 20 -format full \
