@@ -6,11 +6,11 @@
 # Draws the outline, the macros (light grey), the rows (pale), the logic
 # cells (grey) and the spare cells (red, widened to stay visible) into a PNG.
 import argparse
-import struct
-import zlib
 
 import numpy
 import odb
+
+from png import write_png
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--db", required=True)
@@ -53,16 +53,5 @@ for inst in spares:
 
 image[0, :] = image[-1, :] = image[:, 0] = image[:, -1] = (0, 0, 0)
 
-raw = b"".join(b"\x00" + row.tobytes() for row in image)
-
-
-def chunk(kind, data):
-    return struct.pack(">I", len(data)) + kind + data + struct.pack(">I", zlib.crc32(kind + data) & 0xFFFFFFFF)
-
-
-with open(args.png, "wb") as png:
-    png.write(b"\x89PNG\r\n\x1a\n")
-    png.write(chunk(b"IHDR", struct.pack(">IIBBBBB", args.width, height, 8, 2, 0, 0, 0)))
-    png.write(chunk(b"IDAT", zlib.compress(raw, 9)))
-    png.write(chunk(b"IEND", b""))
+write_png(args.png, image)
 print(f"spare_picture: {len(spares)} spare cells, {args.png}")

@@ -8,12 +8,12 @@
 # (red, widened to stay visible) into a PNG.
 import argparse
 import csv
-import struct
 import sys
-import zlib
 
 import numpy
 import odb
+
+from png import write_png
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--db", required=True)
@@ -79,13 +79,5 @@ for x1, y1, x2, y2 in low:
 # Outline
 image[0, :] = image[-1, :] = image[:, 0] = image[:, -1] = (0, 0, 0)
 
-# PNG
-raw = b"".join(b"\x00" + row.tobytes() for row in image)
-def chunk(kind, data):
-    return struct.pack(">I", len(data)) + kind + data + struct.pack(">I", zlib.crc32(kind + data) & 0xFFFFFFFF)
-with open(args.png, "wb") as png:
-    png.write(b"\x89PNG\r\n\x1a\n")
-    png.write(chunk(b"IHDR", struct.pack(">IIBBBBB", args.width, height, 8, 2, 0, 0, 0)))
-    png.write(chunk(b"IDAT", zlib.compress(raw, 9)))
-    png.write(chunk(b"IEND", b""))
+write_png(args.png, image)
 print(f"trunk_picture: {len(trunk_names)} clock nets, {len(low)} segments below Metal4, {args.png}")
