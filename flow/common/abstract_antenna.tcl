@@ -107,10 +107,8 @@ proc union_area {rects} {
 # ------------------------------------------------------------------------------
 # Areas of each signal pin's net
 # ------------------------------------------------------------------------------
-set path_iterator [odb::dbWirePathItr]
-set path          [odb::dbWirePath]
-set path_shape    [odb::dbWirePathShape]
-set pin_areas     [dict create]
+source flow/rules/trunk_wire.tcl
+set pin_areas [dict create]
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND}} continue
   set net  [$bterm getNet]
@@ -132,26 +130,9 @@ foreach bterm [$block getBTerms] {
     }
     set wire [$net getWire]
     if {$wire ne "NULL"} {
-      $path_iterator begin $wire
-      while {[$path_iterator getNextPath $path]} {
-        while {[$path_iterator getNextShape $path_shape]} {
-          set shape [$path_shape cget -shape]
-          if {![$shape isVia]} {
-            dict lappend layer_rects [[$shape getTechLayer] getName] \
-              [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-            continue
-          }
-          set via [$shape getTechVia]
-          if {$via eq "NULL"} {
-            set via [$shape getVia]
-          }
-          lassign [$shape getViaXY] x y
-          foreach box [$via getBoxes] {
-            dict lappend layer_rects [[$box getTechLayer] getName] \
-              [list [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
-                    [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
-          }
-        }
+      foreach shape [wire_shapes $wire {ROUTING CUT}] {
+        lassign $shape layer x1 y1 x2 y2
+        dict lappend layer_rects [$layer getName] [list $x1 $y1 $x2 $y2]
       }
     }
   }

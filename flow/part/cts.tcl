@@ -226,10 +226,16 @@ set means [domain_means clk $domain_of]
 # has room under the fanout limit. Leaves are the nets that clock flops,
 # traced from the old net through the tree's buffers only, so a pin stays in
 # its own gated or ungated domain and never lands on a clock gate's input.
+# The spare domain hangs below the same net and is left out, since a fix
+# that uses the spares loads its leaves (run R26 put a window bank on one).
+set spare_nets [lmap net [tree_nets [$block findNet clk_spare]] {$net getName}]
 set sram_report {}
 foreach entry $sram_clocks {
   lassign $entry iterm net_name
-  set leaves [tree_leaves [$block findNet $net_name]]
+  set leaves [lmap leaf [tree_leaves [$block findNet $net_name]] {
+    if {[$leaf getName] in $spare_nets} continue
+    set leaf
+  }]
   lassign [nearest_leaf $iterm $leaves $cluster_size] best best_distance
   if {$best eq ""} {
     error "cts: no leaf of $net_name has room for [[$iterm getInst] getName]"

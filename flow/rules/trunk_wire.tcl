@@ -6,12 +6,12 @@
 # Shared by the rules report and the flow's trunk repair. The caller sets
 # block and dbu.
 
-# Wire shapes of a routed net as {layer x1 y1 x2 y2}, segments, patches and
-# each routing layer of its vias
+# Wire shapes of a routed net as {layer x1 y1 x2 y2}: segments, the router's
+# patches, and the boxes of its vias on the given layer types
 set path_iterator [odb::dbWirePathItr]
 set path          [odb::dbWirePath]
 set path_shape    [odb::dbWirePathShape]
-proc wire_shapes {wire} {
+proc wire_shapes {wire {layer_types ROUTING}} {
   global path_iterator path path_shape
   set shapes {}
   $path_iterator begin $wire
@@ -29,14 +29,66 @@ proc wire_shapes {wire} {
       lassign [$shape getViaXY] x y
       foreach box [$via getBoxes] {
         set layer [$box getTechLayer]
-        if {[$layer getType] eq "ROUTING"} {
+        if {[$layer getType] in $layer_types} {
           lappend shapes [list $layer [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
             [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
         }
       }
     }
   }
-  return $shapes
+  return [concat $shapes [wire_patches $wire]]
+}
+
+# The router's patches (RECT in DEF), which it adds where a short piece of
+# metal misses the minimum area. The path iterator passes them by (run R26
+# found 69 on the partition's pin nets), so they are read here. The decoder
+# gives each patch's layer and the point that its corners count from, and
+# the wire's raw data the corners: the rectangle opcode (14) and three
+# operands (11).
+proc wire_patches {wire} {
+  set corners {}
+  set count [$wire length]
+  for {set i 0} {$i < $count} {incr i} {
+    if {([$wire getOpcode $i] & 31) != 14} {
+      continue
+    }
+    set offsets [list [$wire getData $i]]
+    for {set k 1} {$k <= 3} {incr k} {
+      if {([$wire getOpcode [expr {$i + $k}]] & 31) != 11} {
+        error "wire_patches: patch of [[$wire getNet] getName] at entry $i has no operand $k"
+      }
+      lappend offsets [$wire getData [expr {$i + $k}]]
+    }
+    lappend corners $offsets
+    incr i 3
+  }
+  if {![llength $corners]} {
+    return {}
+  }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set patches {}
+  set x 0
+  set y 0
+  while {[set opcode [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+    if {$opcode == $::odb::dbWireDecoder_POINT} {
+      lassign [$decoder getPoint] x y
+    } elseif {$opcode == $::odb::dbWireDecoder_POINT_EXT} {
+      lassign [$decoder getPoint_ext] x y
+    } elseif {$opcode == $::odb::dbWireDecoder_RECT} {
+      if {![llength $corners]} {
+        error "wire_patches: [[$wire getNet] getName] has more patches than its raw data"
+      }
+      set corners [lassign $corners offsets]
+      lassign $offsets dx1 dy1 dx2 dy2
+      lappend patches [list [$decoder getLayer] [expr {$x + min($dx1, $dx2)}] [expr {$y + min($dy1, $dy2)}] \
+        [expr {$x + max($dx1, $dx2)}] [expr {$y + max($dy1, $dy2)}]]
+    }
+  }
+  if {[llength $corners]} {
+    error "wire_patches: [[$wire getNet] getName] has [llength $corners] patches that the decoder did not give"
+  }
+  return $patches
 }
 
 # Wire of a trunk net below Metal4. The router climbs from a cell's pins on

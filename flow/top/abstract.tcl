@@ -187,34 +187,15 @@ proc block_tracks {x1 y1 x2 y2} {
     }
 }
 
-# Wires with their vias, and supply shapes
-set path_iterator [odb::dbWirePathItr]
-set path          [odb::dbWirePath]
-set path_shape    [odb::dbWirePathShape]
+# Wires with their vias and patches, and supply shapes
+source flow/rules/trunk_wire.tcl
 foreach net [$block getNets] {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
-        $path_iterator begin $wire
-        while {[$path_iterator getNextPath $path]} {
-            while {[$path_iterator getNextShape $path_shape]} {
-                set shape [$path_shape cget -shape]
-                if {![$shape isVia]} {
-                    if {[$shape getTechLayer] eq $metal4} {
-                        block_tracks [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
-                    }
-                    continue
-                }
-                set via [$shape getTechVia]
-                if {$via eq "NULL"} {
-                    set via [$shape getVia]
-                }
-                lassign [$shape getViaXY] x y
-                foreach box [$via getBoxes] {
-                    if {[$box getTechLayer] eq $metal4} {
-                        block_tracks [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
-                                     [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]
-                    }
-                }
+        foreach shape [wire_shapes $wire] {
+            lassign $shape layer x1 y1 x2 y2
+            if {$layer eq $metal4} {
+                block_tracks $x1 $y1 $x2 $y2
             }
         }
     }

@@ -8,6 +8,7 @@ import odb
 
 import checklib
 from checklib import CannotRun
+from wirelib import wire_patches
 
 parser = argparse.ArgumentParser(prog="check_abstract_antenna")
 parser.add_argument("--lef", required=True, help="abstract of the level")
@@ -155,6 +156,8 @@ def wire_rects(net):
             for box in via.getBoxes():
                 found.setdefault(box.getTechLayer().getName(), []).append(
                     (x + box.xMin(), y + box.yMin(), x + box.xMax(), y + box.yMax()))
+    for layer, rect in wire_patches(wire):
+        found.setdefault(layer, []).append(rect)
     return found
 
 

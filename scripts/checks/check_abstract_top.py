@@ -10,6 +10,7 @@ import odb
 
 import checklib
 from checklib import CannotRun
+from wirelib import wire_patches
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 
@@ -226,6 +227,7 @@ def metal4_shapes(block, layer):
                     shapes += [("signal", rect) for rect in via_boxes(via, shape.getViaXY(), layer)]
                 elif shape.getTechLayer() == layer:
                     shapes.append(("signal", (shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax())))
+        shapes += [("signal", rect) for name, rect in wire_patches(wire) if name == layer.getName()]
     for bterm in block.getBTerms():
         for pin in bterm.getBPins():
             for box in pin.getBoxes():
