@@ -157,6 +157,15 @@ tables-check:
 	python3 scripts/generate_tables.py build/acq_tables_pkg.sv
 	cmp rtl/acq_tables_pkg.sv build/acq_tables_pkg.sv
 
+# Partition pins at release 1.2's places (flow/part/pins.tcl), from that
+# release's abstract
+.PHONY: part-pins
+part-pins:
+	mkdir -p build/pins
+	git show 5a6a804:views/acq_part/acq_part.lef > build/pins/release_1_2_acq_part.lef
+	python3 scripts/generate_part_pins.py build/pins/release_1_2_acq_part.lef \
+	  --source "the partition abstract of release 1.2, commit 5a6a804" --out flow/part/pins.tcl
+
 # ------------------------------------------------------------------------------
 # Function: bench on RTL at both levels, four-state reset simulation
 # ------------------------------------------------------------------------------

@@ -22,11 +22,11 @@ insert_spares 140.0 140.0 100.0 clk $build/spares_fixed.tsv
 
 global_placement -skip_io -density $density
 
-# The clock's trunk climbs to Metal4 right above its pin, so the pin keeps a
-# fixed place midway between two reserved columns (x = 1.92 j um). Left to
-# the pin placer, it landed on one when the spare groups came in (run R26).
-place_pin -pin_name clk -layer Metal2 -location {150.72 921.96} -pin_size {0.20 0.72}
-place_pins -hor_layers Metal3 -ver_layers {Metal2 Metal4} -min_distance 0.96
+# Every pin keeps its release 1.2 place, so the partition's abstract and the
+# top's stage blocks stay as they were. Left to the pin placer, the pins
+# moved when the spare groups came in, and the clock's landed on a reserved
+# column, where its trunk could not climb to Metal4 (run R26).
+source flow/part/pins.tcl
 global_placement -timing_driven -density $density
 
 # ------------------------------------------------------------------------------
