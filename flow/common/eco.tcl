@@ -99,11 +99,71 @@ proc route_edit {drc_report antenna_report} {
   return [antenna_rounds $drc_count $drc_report $antenna_report legalised]
 }
 
+# Pins over their slew limit on the extracted parasitics, at the slow corner
+proc slew_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -scenes slow
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text \n] {
+    if {[string match "*(VIOLATED)" [string trim $line]]} {
+      lappend pins [lindex $line 0]
+    }
+  }
+  return $pins
+}
+
+# The driver of each pin over its slew limit takes the next drive strength
+# of its function, up to three steps, on the extracted wire. repair_design
+# judges slew on estimated wire and leaves such a net alone (run R26).
+proc upsize_slew_drivers {} {
+  set block [ord::get_db_block]
+  set sized {}
+  for {set step 0} {$step < 3} {incr step} {
+    set violators [slew_violators]
+    if {![llength $violators]} {
+      break
+    }
+    foreach name $violators {
+      set iterm [$block findITerm $name]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set driver [[$iterm getNet] getFirstOutput]
+      if {$driver eq "NULL"} {
+        continue
+      }
+      set inst   [$driver getInst]
+      set master [[$inst getMaster] getName]
+      if {![regexp {^(.*)_([0-9]+)$} $master -> family size]} {
+        continue
+      }
+      set larger {}
+      foreach cell [get_lib_cells -quiet ${family}_*] {
+        set candidate [get_name $cell]
+        if {[regexp {_([0-9]+)$} $candidate -> other] && $other > $size
+            && ($larger eq "" || $other < [lindex $larger 1])} {
+          set larger [list $candidate $other]
+        }
+      }
+      if {$larger ne ""} {
+        replace_cell [$inst getName] [lindex $larger 0]
+        lappend sized "[$inst getName] $master to [lindex $larger 0]"
+      }
+    }
+  }
+  puts "upsize_slew_drivers: [llength $sized] drivers sized up, [llength [slew_violators]] pins over their slew limit left"
+  foreach line $sized {
+    puts "  $line"
+  }
+  return $sized
+}
+
 # One round: repair with the given margins on the extracted parasitics that
-# the caller has read, then legalise and route. Returns the routing
-# violations, the nets that break antenna rules, the changed cells and the
-# nets routed again.
-proc eco_round {setup_margin hold_margin drc_report antenna_report} {
+# the caller has read, then legalise and route. With electrical set, slew
+# and load limits are repaired first. Returns the routing violations, the
+# nets that break antenna rules, the changed cells and the nets routed again.
+proc eco_round {setup_margin hold_margin drc_report antenna_report {electrical 0}} {
   set before [cell_states]
 
   # Setup is mended by sizing and pin swaps only: rebuffering rebuilds nets
@@ -111,6 +171,9 @@ proc eco_round {setup_margin hold_margin drc_report antenna_report} {
   # (RSZ-0074). A resized cell may grow; the legaliser then moves it.
   remove_fillers
   global_route -start_incremental
+  if {$electrical} {
+    upsize_slew_drivers
+  }
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 \
     -skip_buffering -skip_buffer_removal -skip_gate_cloning
   repair_timing -hold -hold_margin $hold_margin -setup_margin 0.0

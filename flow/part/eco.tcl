@@ -18,8 +18,13 @@ read_extracted $build/5_2_route $corners
 # route left. The parasitics here are sign-off's, so a small margin serves.
 set setup_margin 0.05
 set hold_margin  0.05
+
+# The last electrical repair, at global route, estimates the wire. A long
+# SRAM address net broke its slew limit on the extracted wire (run R26,
+# 0.63 ns against 0.60 at the map's A_ADDR[2]), so this round repairs slew
+# and load first.
 lassign [eco_round $setup_margin $hold_margin $build/reports/5_3_eco_drc.rpt \
-  $build/reports/5_3_eco_antennas.rpt] drc_count antenna_nets cells nets
+  $build/reports/5_3_eco_antennas.rpt 1] drc_count antenna_nets cells nets
 puts "eco: $cells new, resized or moved cells, $nets nets routed again"
 
 set result 5_3_eco
