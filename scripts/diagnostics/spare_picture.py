@@ -7,10 +7,7 @@
 # cells (grey) and the spare cells (red, widened to stay visible) into a PNG.
 import argparse
 
-import numpy
-import odb
-
-from png import write_png
+from picture import Picture
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--db", required=True)
@@ -18,22 +15,9 @@ parser.add_argument("--png", required=True)
 parser.add_argument("--width", type=int, default=1600)
 args = parser.parse_args()
 
-database = odb.dbDatabase.create()
-odb.read_db(database, args.db)
-block = database.getChip().getBlock()
-die = block.getDieArea()
-scale = args.width / die.dx()
-height = int(die.dy() * scale) + 1
-image = numpy.full((height, args.width, 3), 255, dtype=numpy.uint8)
-
-
-def fill(box, colour, grow=0):
-    left = max(0, int((box.xMin() - die.xMin()) * scale) - grow)
-    right = min(args.width, int((box.xMax() - die.xMin()) * scale) + 1 + grow)
-    bottom = max(0, int((box.yMin() - die.yMin()) * scale) - grow)
-    top = min(height, int((box.yMax() - die.yMin()) * scale) + 1 + grow)
-    image[height - top:height - bottom, left:right] = colour
-
+picture = Picture(args.db, args.width)
+block = picture.block
+fill = picture.fill_box
 
 for row in block.getRows():
     fill(row.getBBox(), (235, 240, 225))
@@ -51,7 +35,5 @@ if not spares:
 for inst in spares:
     fill(inst.getBBox(), (220, 30, 30), grow=2)
 
-image[0, :] = image[-1, :] = image[:, 0] = image[:, -1] = (0, 0, 0)
-
-write_png(args.png, image)
+picture.save(args.png)
 print(f"spare_picture: {len(spares)} spare cells, {args.png}")

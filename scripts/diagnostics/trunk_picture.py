@@ -10,10 +10,9 @@ import argparse
 import csv
 import sys
 
-import numpy
 import odb
 
-from png import write_png
+from picture import Picture
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--db", required=True)
@@ -22,22 +21,9 @@ parser.add_argument("--png", required=True)
 parser.add_argument("--width", type=int, default=1600)
 args = parser.parse_args()
 
-database = odb.dbDatabase.create()
-odb.read_db(database, args.db)
-block = database.getChip().getBlock()
-die = block.getDieArea()
-scale = args.width / die.dx()
-height = int(die.dy() * scale) + 1
-image = numpy.full((height, args.width, 3), 255, dtype=numpy.uint8)
-
-
-def fill(x1, y1, x2, y2, colour, grow=0):
-    left = max(0, int((x1 - die.xMin()) * scale) - grow)
-    right = min(args.width, int((x2 - die.xMin()) * scale) + 1 + grow)
-    bottom = max(0, int((y1 - die.yMin()) * scale) - grow)
-    top = min(height, int((y2 - die.yMin()) * scale) + 1 + grow)
-    image[height - top:height - bottom, left:right] = colour
-
+picture = Picture(args.db, args.width)
+block = picture.block
+fill = picture.fill
 
 # Macros
 for inst in block.getInsts():
@@ -76,8 +62,5 @@ for row in rows:
 for x1, y1, x2, y2 in low:
     fill(x1, y1, x2, y2, (220, 30, 30), grow=3)
 
-# Outline
-image[0, :] = image[-1, :] = image[:, 0] = image[:, -1] = (0, 0, 0)
-
-write_png(args.png, image)
+picture.save(args.png)
 print(f"trunk_picture: {len(trunk_names)} clock nets, {len(low)} segments below Metal4, {args.png}")
