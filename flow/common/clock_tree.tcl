@@ -192,12 +192,12 @@ proc mean {values} {
 
 # Mean latency of each domain's sinks at the slow corner, from the helper that
 # the SDC sources
-proc domain_means {clock domain_of} {
+proc domain_latencies {clock domain_of} {
   set times [dict create]
   dict for {pin by_corner} [dict get [::clock_arrival::latencies] $clock] {
     set iterm [sta::sta_to_db_pin $pin]
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-      puts "domain_means: [sta::get_full_name $pin] has no net"
+      puts "domain_latencies: [sta::get_full_name $pin] has no net"
       continue
     }
     set net [[$iterm getNet] getName]
@@ -205,8 +205,12 @@ proc domain_means {clock domain_of} {
       dict lappend times [dict get $domain_of $net] [sta::time_sta_ui [dict get $by_corner slow]]
     }
   }
+  return $times
+}
+
+proc domain_means {clock domain_of} {
   set means [dict create]
-  dict for {domain values} $times {
+  dict for {domain values} [domain_latencies $clock $domain_of] {
     dict set means $domain [mean $values]
   }
   return $means

@@ -217,6 +217,27 @@ for {set pass 0} {$pass < 2} {incr pass} {
   detailed_placement
   estimate_parasitics -placement
 }
+
+# The spare flops spread over the whole outline on a few leaves, so their
+# earliest arrival, not their mean, sets the skew: 0.178 ns at the slow corner
+# against 0.147 ns without them (run R26). While the spare domain's earliest
+# sink is earlier than every other domain's, the buffer ahead of its root is
+# weakened from sg13g2_buf_2 to sg13g2_buf_1, which adds about 0.05 ns.
+set latencies    [domain_latencies clk $domain_of]
+set spare_early  [tcl::mathfunc::min {*}[dict get $latencies clk_spare]]
+set others_early [tcl::mathfunc::min {*}[concat {*}[dict values [dict remove $latencies clk_spare]]]]
+set spare_delay  [[[[dict get $root_pin clk_spare] getNet] getFirstOutput] getInst]
+set spare_weakened 0
+if {$spare_early < $others_early && [string match clk_delay_* [$spare_delay getName]]
+    && [[$spare_delay getMaster] getName] eq "sg13g2_buf_2"} {
+  $spare_delay swapMaster [$db findMaster sg13g2_buf_1]
+  set spare_weakened 1
+  detailed_placement
+  estimate_parasitics -placement
+}
+set latencies   [domain_latencies clk $domain_of]
+set spare_range [list [tcl::mathfunc::min {*}[dict get $latencies clk_spare]] \
+  [tcl::mathfunc::max {*}[dict get $latencies clk_spare]]]
 set means [domain_means clk $domain_of]
 
 # ------------------------------------------------------------------------------
@@ -302,6 +323,10 @@ dict for {domain mean} $means {
   set added [expr {[dict exists $delay_chains $domain] ? [dict get $delay_chains $domain] : 0}]
   puts $file [format "  %-44s %6.3f %6.3f  %2d" $domain [dict get $unbalanced $domain] $mean $added]
 }
+puts $file ""
+puts $file [format "Spare domain: earliest sink %.3f ns against %.3f ns elsewhere before the delay\
+  buffer's size, sinks %.3f to %.3f ns after it, buffer weakened: %s" $spare_early $others_early \
+  {*}$spare_range [expr {$spare_weakened ? "yes" : "no"}]]
 close $file
 
 write_db $build/4_cts.odb

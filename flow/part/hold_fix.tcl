@@ -27,10 +27,12 @@ read_extracted $build/$source_stage $corners
 # +0.056 to -0.010 ns, its sharper slew raising the macro's hold time by
 # 0.039 ns (run R22). The stage therefore runs twice, 5_4_hold and 5_5_hold,
 # each on the extracted parasitics of the one before, and the second buffers
-# only when the worst hold slack is under the floor. Extraction drops the
-# router's patches from the database, so a round ends its session.
+# only when the worst hold slack is under the floor. The floor lies above
+# release 1.0's +0.036 ns, a bar for every later release: at 0.03 ns run R26
+# left the partition at +0.031 ns. Extraction drops the router's patches from
+# the database, so a round ends its session.
 set hold_margin 0.05
-set hold_floor  0.03
+set hold_floor  0.045
 # The worst slack comes first: a later timing query reuses the paths' memory,
 # and the path ends found before it then name other pins (run R22)
 set worst_hold [expr {min([sta::worst_slack -min -scene slow], [sta::worst_slack -min -scene fast])}]
