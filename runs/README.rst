@@ -14,7 +14,8 @@ otherwise. RTL freeze (plan, section 13) falls at the end of this first full pas
 are its partition and top. R18 rebuilt both levels from a clean clone with one ``make signoff``,
 and R21 did so again for release 1.0. R22 holds the trials of the fourth attempt at rule 2, and
 R23 is the clean build of release 1.1. R24 holds the trials on release 1.1's timing misses, and
-R25 is the clean build of release 1.2.
+R25 is the clean build of release 1.2. R26 holds the spare-cell trials and the first clean build
+of release 1.3, whose top stopped in its final stage.
 
 .. list-table::
    :header-rows: 1
@@ -340,6 +341,26 @@ R25 is the clean build of release 1.2.
      - 0
      - \-
      - `R25 <r25_release.rst>`_
+   * - R26
+     - acq_part
+     - release 1.3 candidate, SIGNOFF PASS, release bars passed, rules passed
+     - +1.208
+     - 0
+     - +0.053
+     - 0
+     - 0
+     - 479,764
+     - `R26 <r26_release.rst>`_
+   * - R26
+     - acq_top
+     - release 1.3 candidate, third repair round, final stage stopped on a trunk below Metal4
+     - +0.375
+     - 0
+     - +0.051
+     - 0
+     - 0
+     - \-
+     - `R26 <r26_release.rst>`_
 
 2. Figures that are not runs
 ============================

@@ -2,19 +2,19 @@ name,figure,value
 acq_part,bench_power_from_ns,722767
 acq_part,bench_power_to_ns,5.36549e+06
 acq_part,bench_sweep_cycles,262682
-acq_part,cell_area_um2,467409
+acq_part,cell_area_um2,479764
 acq_part,core_area_um2,1.24876e+06
 acq_part,die_area_um2,1.26616e+06
 acq_part,excepted_endpoints,226
 acq_part,exceptions,8
-acq_part,hold_slack_ns,0.053847
+acq_part,hold_slack_ns,0.053
 acq_part,max_delays_ns,8
 acq_part,period_ns,8.695
-acq_part,power_mw,26.271
-acq_part,setup_slack_ns,1.15832
+acq_part,power_mw,27.2786
+acq_part,setup_slack_ns,1.2082
 acq_part,synth_cells,29719
 acq_part,timed_endpoints,11275
-acq_part,wire_length_um,1.1948e+06
+acq_part,wire_length_um,1.21029e+06
 acq_top,bench_power_from_ns,722767
 acq_top,bench_power_to_ns,5.36549e+06
 acq_top,bench_sweep_cycles,262682

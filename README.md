@@ -15,8 +15,9 @@ registers are in [doc/interface.rst](doc/interface.rst), the review findings are
 The picture shows the routed top of run R25, as its final stage (flow/top/final.tcl) draws it: the
 north-east quarter is the notch left for the receive converter, u_part1 to u_part3 form the south
 row, u_part0 sits north-west, and the top's own logic fills the spine and the top block with its
-four ring banks. The routed partition, drawn by flow/part/final.tcl, is in
-[doc/images/acq_part_routed.png](doc/images/acq_part_routed.png).
+four ring banks. The routed partition of run R26, with its spare cells, drawn by flow/part/final.tcl, is in
+[doc/images/acq_part_routed.png](doc/images/acq_part_routed.png), and its spare groups alone in
+[runs/images/r26_part_spares.png](runs/images/r26_part_spares.png).
 
 **Status.** Release 1.2 is run R25: one `make signoff`, end to end, built both levels from a
 clean clone of commit `5a6a804`, and `make release` then ran the release bars on its databases.
@@ -27,6 +28,11 @@ top's and the flat slack, the flat insertion delay and skew, and the partition's
 and skew are at or better than release 1.0's (run R21), where release 1.1 (run R23) had fallen
 short at the top's setup and in the insertion delays. The partition's setup slack stays 3 ps
 below R21's (section "Against earlier runs").
+
+Release 1.3, which adds spare cells and antenna data on the abstracts' pins, is in progress (run
+R26, section "Release 1.3, in progress"): its partition, commit `32a9db2`, is signed off by
+`signoff` and under the rules, and the top's build stops in its final stage on a clock trunk
+below Metal4. Until the top is rebuilt and signed off, release 1.2 is the block to hand off.
 
 **RTL freeze.** The RTL is frozen at the end of the first full pass (plan, section 13), with the
 outline of plan section 9.5: partition 1,372.80 x 922.32 um, top 4,187.52 x 2,093.76 um with the
@@ -104,6 +110,10 @@ targets:
 | `make views` | the partition's abstract and timing views into views/acq_part |
 | `make check-flat-timing`, `make check-clock-flat` | flat timing, insertion delay and skew across both levels |
 | `make tables` | regenerate rtl/acq_tables_pkg.sv from scripts/generate_tables.py |
+| `make part-pins` | regenerate flow/part/pins.tcl, the partition's pin places, from release 1.2's abstract |
+| `make check-spares-part`, `make check-spares-top` | the spare groups of a routed level: mix, area share, reach, ties, clocks and fixed places |
+| `make check-abstract-antenna-part`, `-top`, `-test` | each abstract's antenna areas against its routed database, and the check on damaged copies |
+| `make partition-diodes` | how many diodes beside the partition pins the routed top's antenna check still needs |
 
 Every stage reruns when, and only when, the content of one of its inputs changes: its scripts and
 every project file they name, the configuration, constraints, RTL, the partition views the top
@@ -120,7 +130,7 @@ same names with `acq_part` in build/handoff/acq_part.
 | View | Path |
 |---|---|
 | layout | build/handoff/acq_top/acq_top.gds |
-| abstract, L outline by OVERLAP | build/handoff/acq_top/acq_top.lef |
+| abstract, L outline by OVERLAP, antenna areas on every signal pin | build/handoff/acq_top/acq_top.lef |
 | timing, one corner a session | build/handoff/acq_top/acq_top_slow.lib, _typ.lib, _fast.lib |
 | netlist | build/handoff/acq_top/acq_top.v |
 | parasitics, a corner each | build/handoff/acq_top/acq_top_slow.spef, _typ.spef, _fast.spef |
@@ -139,6 +149,42 @@ The project needs the installed sign-off command `signoff`, whose verdict is the
 sign-off (only SIGNOFF PASS is signed off), OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`),
 Yosys with read_slang, Verilator 5, Icarus Verilog 13, KLayout and the IHP SG13G2 kit in
 `$PDK_ROOT`. build/ holds every result and is rebuilt from the committed files.
+
+## Release 1.3, in progress
+
+Release 1.3 adds spare cells at both levels for fixes in metal alone, and antenna areas on every
+signal pin of both abstracts. It is a base-layer change with the RTL frozen. The outline, supply
+straps, reserved tracks and padding are those of release 1.2, and the partition's pins stand at
+release 1.2's places. It is not yet made: run R26
+([runs/r26_release.rst](runs/r26_release.rst)), a clean clone of commit `32a9db2`, signed off the
+partition, and the top's build stopped in its final stage.
+
+- Spare cells (plan, section 14): groups of thirteen low-drive cells (a scan flop with reset, a
+  clock gate, an inverter, a NAND2, a NOR2, an AOI21, an OAI21, a 2:1 mux, an XOR2 and a buffer,
+  with three ties of their own) on a regular grid, placed and fixed before global placement. The
+  partition holds 52 groups (10,095 um2, 2.1% of its cell area, every row point within 94 um of
+  a group) and the top's placement 59 (11,454 um2, every row point within 99 um).
+  `make check-spares-part` and `make check-spares-top` judge each routed database, and the spare
+  list of each level is a hand-off view.
+- Antenna data: `flow/common/abstract_antenna.tcl` writes `ANTENNAGATEAREA`, `ANTENNADIFFAREA`,
+  `ANTENNAPARTIALMETALAREA` and `ANTENNAPARTIALCUTAREA` into each abstract from its routed
+  database, and `make check-abstract-antenna-part` and `-top` hold every area within 1% of the
+  database's. The partition's abstract in views/acq_part carries them, and the top reads it.
+
+The table gives each level's state in R26.
+
+| Level | `signoff run` | `signoff run --release` | Rules report | State |
+|---|---|---|---|---|
+| `acq_part` | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 31 checks | rules 1, 2 and 3 pass (`make part-rules`) | signed off by `signoff` and under the manufacturability rules |
+| `acq_top` | not run | not run | not run | open: the final stage's trunk repair left 4 routing violations |
+
+The top's first repair round routed the clock trunk `clknet_0_u_reference.config_clk` partly on
+Metal3 (rule 2), and the final stage's repair, which routes such a trunk again alone with every
+other wire held, could not route it clean beside the signal wires that had taken its tracks. The
+partition's own checks passed (spares 2.105% and 93.95 um, antenna areas on all 137 pins within
+1%, insertion delay 1.567 ns and skew 0.157 ns, hold +0.053 ns, utilization 51.1% and 50.0%
+without the spares). The top, the flat figures, the top's abstract and the partition-pin diode
+count remain to be built and read.
 
 ## Release 1.2
 
@@ -227,6 +273,13 @@ a window bank's read into its capture register at both runs.
 
 [signoff/pending](signoff/pending) holds no row: no check misses. The open items are these.
 
+- Release 1.3's top: the final stage's trunk repair leaves violations where the repair rounds
+  have routed a trunk below Metal4 and signal wires have taken its tracks (run R26, section 2.4).
+  The top's sign-off, record and release, the flat checks, the top's abstract with antenna data
+  and the count of partition-pin diodes that the top's antenna check still needs wait on it.
+- The committed views/acq_part are release 1.3's partition, with spare cells and antenna data,
+  while release 1.2's hand-off holds release 1.2's partition. Release 1.2 is rebuilt from its
+  own commit, `5a6a804`.
 - Surviving mutants are listed in [tb/survivors.rst](tb/survivors.rst).
 - The integration document's open items: the chip's share of the static IR drop, the split of
   the clock uncertainty, and the abstracts' missing antenna data
