@@ -104,7 +104,12 @@ $(eval $(call top_step,$(TOP_BUILD)/eco2.odb,flow/top/eco.tcl,eco2,$(TOP_BUILD)/
 $(eval $(call top_step,$(TOP_BUILD)/eco3.odb,flow/top/eco.tcl,eco3,$(TOP_BUILD)/eco2_slow.spef,\
   $(call TOP_ECO_SOURCE,eco2),TOP_ECO_FROM=eco2 TOP_ECO_TO=eco3))
 
-$(eval $(call top_step,$(TOP_BUILD)/6_final.odb,flow/top/final.tcl,6_final,$(TOP_BUILD)/eco3.odb))
+# Trunks that the rounds took below Metal4 routed again alone, then in a
+# session of its own the signal wires that stood in their way
+$(eval $(call top_step,$(TOP_BUILD)/trunk_repair.odb,flow/top/trunk_repair.tcl,trunk_repair,$(TOP_BUILD)/eco3.odb))
+$(eval $(call top_step,$(TOP_BUILD)/trunk_signals.odb,flow/top/trunk_signals.tcl,trunk_signals,$(TOP_BUILD)/trunk_repair.odb))
+
+$(eval $(call top_step,$(TOP_BUILD)/6_final.odb,flow/top/final.tcl,6_final,$(TOP_BUILD)/trunk_signals.odb))
 
 # ------------------------------------------------------------------------------
 # GDS

@@ -5,7 +5,7 @@
 
 source flow/top/load.tcl
 source flow/common/handoff.tcl
-read_stage $top_build/eco3.odb 1
+read_stage $top_build/trunk_signals.odb 1
 
 set block [ord::get_db_block]
 set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -13,10 +13,11 @@ set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
 # ------------------------------------------------------------------------------
 # Trunks below Metal4
 # ------------------------------------------------------------------------------
+# The two trunk stages before this one repair them, so any left stops it
 source flow/rules/trunk_repair.tcl
-lassign [repair_trunks $top_build/reports/final_trunks_drc.rpt] repaired trunk_violations
-if {$trunk_violations > 0} {
-    error "final: $trunk_violations routing violations after the trunks' repair"
+set low [low_trunks]
+if {[llength $low]} {
+    error "final: trunks below Metal4: $low"
 }
 
 # ------------------------------------------------------------------------------
