@@ -15,7 +15,7 @@ are its partition and top. R18 rebuilt both levels from a clean clone with one `
 and R21 did so again for release 1.0. R22 holds the trials of the fourth attempt at rule 2, and
 R23 is the clean build of release 1.1. R24 holds the trials on release 1.1's timing misses, and
 R25 is the clean build of release 1.2. R26 holds the spare-cell trials and the first clean build
-of release 1.3, whose top stopped in its final stage.
+of release 1.3, whose top was finished on a later commit.
 
 .. list-table::
    :header-rows: 1
@@ -353,10 +353,11 @@ of release 1.3, whose top stopped in its final stage.
      - `R26 <r26_release.rst>`_
    * - R26
      - acq_top
-     - release 1.3 candidate, third repair round, final stage stopped on a trunk below Metal4
-     - +0.375
+     - release 1.3 candidate, final stage on ``d5f08c0`` after a stop on a trunk below Metal4,
+       rules passed, flat skew 0.375 ns
+     - +0.536
      - 0
-     - +0.051
+     - +0.068
      - 0
      - 0
      - \-

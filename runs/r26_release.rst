@@ -1,5 +1,5 @@
 ==============================================================================
-R26: release 1.3 candidate, partition signed off, top stopped at final stage
+R26: release 1.3 candidate, spare cells and antenna data
 ==============================================================================
 
 1. Run
@@ -24,18 +24,33 @@ runs that compare with it. The steps ran in this order.
 4. ``make signoff-part`` judged the partition, and the partition's own steps of ``SIGNOFF_STEPS``
    ran beside it, then ``make release-part`` and ``make handoff-part``.
 
-The top's record, sign-off and release, the own steps that read the top, ``make rules-report``
-and ``make partition-diodes`` did not run, since they need the top's final database. Release 1.3
-is therefore not made: the partition of ``32a9db2`` is signed off, and the top is open. The clone
-started at 21:07 by the machine's clock and its last step ended at 00:10. It stayed clean
-but for ``runs/signoff.csv``, whose partition rows the record run rewrote and which is committed
-from it.
+The top's record, sign-off and release and the own steps that read the top could not run on
+``32a9db2``, since they need the top's final database. The first part of the clone started at
+21:07 by the machine's clock and its last step ended at 00:10. The partition's record rewrote the
+partition's rows of ``runs/signoff.csv``, which are committed from it.
+
+The repair of section 2.4 then landed as commit ``d5f08c0``, which changes the top's flow after
+its third repair round and nothing else. The same clone was brought to that commit, and the
+following steps ran there.
+
+5. ``make top-final`` found every stage up to the third repair round up to date by the content of
+   its inputs and ran the two new trunk stages, the final stage and the GDS.
+6. ``make record-top`` wrote the top's figures, drc aside, to ``runs/signoff.csv``.
+7. ``make signoff-top`` started at 00:52 and ran beside the top's own steps of
+   ``SIGNOFF_STEPS``, ``make rules-report``, ``make partition-diodes`` and ``make handoff-top``.
+   When this record was committed, ``signoff run`` on the top had passed every check it had
+   judged (section 7) and was running drc, and ``make release-top`` waited on it.
+
+The top of this second part is therefore not the build of a clean clone of ``d5f08c0``: its
+stages up to the third round were built from ``32a9db2``, whose files for them are the same.
+Release 1.3 needs a clean clone of one commit, and this run does not make it.
 
 2. Trials and findings on the way
 =================================
 
-Each trial below ran one stage or one level of the flow in the working tree, on the way to
-commit ``892f245``. The figures are the stage's own, at the slow corner.
+Each trial of sections 2.1 and 2.2 ran one stage or one level of the flow in the working tree,
+on the way to commit ``892f245``. The figures are the stage's own, at the slow corner. Sections
+2.3 and 2.4 follow the release run itself.
 
 2.1 Clock of the spare flops
 ----------------------------
@@ -207,11 +222,55 @@ through them. The last violation is one that the trunks' own pass also leaves, a
 obstructions that the trunk sessions add over the reserved tracks, and that the full route
 clears once they are gone. Here no full route follows.
 
-A copy of the top's third-round database was repaired again with 20 router iterations in place of
-4. Its iterations left 20, 7, 6 and 6 violations, and it was stopped in the fifth. R25's rounds left no trunk
-below Metal4, so the stage had not met this case before. A repair that also routes the signal
-nets beside the trunk again, in a session of their own after the trunk's, is the next step, and
-is not made here.
+Three trials on copies of the top's third-round database followed, outside the flow, T6 on 4
+threads and the others on 6.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 55 35
+
+   * - Trial
+     - Repair
+     - Result
+   * - T6
+     - the trunk alone with 20 router iterations in place of 4
+     - 20, 7, 6 and 6 violations in the first four iterations, stopped in the fifth
+   * - T7
+     - the trunk alone as before, then in the same session the wires of the three signal nets
+       in its violations destroyed and a full route with the via access layer set back to
+       Metal1
+     - 88, 25 and 22 violations in the full route's first three iterations, still 22 midway
+       through the fourth, stopped
+   * - T8
+     - the trunk alone as before, the three signal nets' wires destroyed, and the database
+       written; then in a session of its own a full route with the reserved-track
+       obstructions, as a repair round routes
+     - 0 violations, no trunk below Metal4
+
+T8 became two stages of the flow ahead of the top's final stage, ``trunk_repair`` and
+``trunk_signals`` (``flow/top/trunk_repair.tcl`` and ``flow/top/trunk_signals.tcl``), at commit
+``d5f08c0``. The first routes each trunk below Metal4 again alone and releases the signal nets
+that its violations name. The second routes them in full, with antenna rounds, and stops on any
+violation, antenna net or trunk below Metal4. The final stage now only checks that no trunk is
+below Metal4. Run on a copy of the third-round database at the pinned 8 threads, the two stages
+released the same three nets and ended with no violation, no antenna net and no trunk below
+Metal4. The partition's files are unchanged, so its stages and views are those of ``32a9db2``.
+
+2.5 The top's spare flops and the flat skew
+-------------------------------------------
+
+``make check-clock-flat`` read a flat skew of 0.375 ns at the slow corner, against release
+1.0's 0.263 ns and R25's 0.196 ns. Its earliest sink is ``spare_018_flop`` at
+1.800 ns, and its latest a register of ``u_reference`` at 2.175 ns. A session on the top's own
+database and slow parasitics (partition sinks left out) gives the spare flops' arrivals. The
+seven spare flops on the spine under the notch, ``spare_015`` to ``spare_021``, hang each on a
+leaf buffer of one branch of ``core_clk_spare`` and arrive at 1.71 to 1.73 ns, the five on the
+other branch at 1.86 to 1.92 ns, and those on ungated leaves at up to 2.06 ns. The tree stage
+aligned the spare domain's mean with the others (2.019 ns against 1.991 to 2.056 ns), but the
+notch branch runs 1.2 mm along the spine, and its sinks came out 0.25 ns before the registers.
+The flat insertion delay (2.175 ns), the flat setup and hold and every sign-off limit are met,
+but this bar of the release is not. Aligning each spare leaf of the top by its own arrival, as
+section 2.3 does for the partition's domain, is the fix, and is not made in this run.
 
 3. Wall times
 =============
@@ -257,6 +316,12 @@ include the load.
      - 3.4 min
    * - ``make release-part``, ``make handoff-part``
      - 17.5 min, 1.4 min
+   * - top trunk stages, final stage and GDS, on ``d5f08c0``
+     - 9.2 min
+   * - ``make record-top``
+     - 12.3 min
+   * - top's own steps, rules report, partition diodes, top hand-off
+     - 18.9 min
 
 4. Build
 ========
@@ -409,8 +474,12 @@ hold of both corners with the scan controls free.
      - +0.503 / +0.070
      - 120
 
-No round left a routing violation or an antenna net. The final stage then stopped at the trunk
-of section 2.4, so the top has no final database, GDS, abstract or views from this run.
+No round left a routing violation or an antenna net. On ``32a9db2`` the final stage then stopped
+at the trunk of section 2.4. On ``d5f08c0`` the stage ``trunk_repair`` routed that trunk again
+alone (3.5 min) and released ``_01732_``, ``net2215`` and ``net2350``, ``trunk_signals`` routed
+them again with no violation, no antenna net and no trunk below Metal4 (4.3 min), and the final
+stage and the GDS followed (1.2 min). The final stage read setup +0.536 ns and hold +0.068 ns on
+the extracted parasitics with the scan controls free, over 17,625 top cells without fill.
 
 5. Spare cells
 ==============
@@ -448,10 +517,14 @@ stage wrote, and passed. The table gives its figures.
    * - spares moved, not fixed, missing or added since placement
      - 0, 0, 0, 0
 
-The top's spare check did not run, since the top has no final database. Its placement stage
-inserted 59 groups (section 4.2), and ``runs/images/r26_top_spares.png`` draws them on the top's
-third-round database (``scripts/diagnostics/spare_picture.py``). ``runs/images/r26_part_spares.png``
-draws the partition's on its final database.
+``make check-spares-top`` judged the top's final database of ``d5f08c0`` and passed: 59 groups,
+767 cells, each master once a group and ``sg13g2_tielo`` twice, 11,454.3 um2 or 3.535% of the
+top's cell area, every row point within 98.30 um of a group (at 9.60 1045.17, beside group 000),
+1,475 spare inputs all on their own group's ties, 177 tie nets of 8 loads, 59 spare flops on
+``core_clk`` 11 to 14 buffers from the port and none behind a gate, no output connected and no
+spare moved, unfixed, missing or added. ``runs/images/r26_part_spares.png`` and
+``runs/images/r26_top_spares.png`` draw the groups (``scripts/diagnostics/spare_picture.py``),
+the top's on its third-round database, whose spares the later stages did not move.
 
 6. Antenna data on the abstracts
 ================================
@@ -460,8 +533,12 @@ draws the partition's on its final database.
 -------------
 
 ``make check-abstract-antenna-part`` computed every area of the partition's abstract again from
-its routed database and passed. The table gives its figures. The top's abstract was not written,
-so its check did not run.
+its routed database and passed. The table gives its figures. ``make check-abstract-antenna-top``
+did the same for the top's abstract of ``d5f08c0`` and passed, on 188 signal pins: largest gate
+area 1.4508 um2 (``apb_pclk``), largest diffusion area 2.0154 um2 (``apb_pwdata[10]``), largest
+partial metal area 287.4575 um2 (``det_valid``), no area missing and none off by more than 1%.
+``make check-abstract-antenna-test`` caught all five damaged abstracts (a gate area removed, a
+layer's area removed, an area scaled, an unknown oxide model, a missing file).
 
 .. list-table::
    :header-rows: 1
@@ -485,9 +562,19 @@ so its check did not run.
 -------------------------------
 
 The top read the partition's views with antenna areas, and its global route placed the 544
-diodes beside the partition pins as before. ``make partition-diodes``, which counts how many of
-them the routed top's antenna check still needs, reads the top's final database and did not run.
-The question stays open with the top.
+diodes beside the partition pins as before. ``make partition-diodes`` read the top's final
+database of ``d5f08c0``::
+
+    partition pins with antenna areas  137
+    antenna nets as routed             0
+    partition diodes                   544
+    antenna nets without them          2
+    partition diodes on those nets     4
+
+With the partition's gate areas seen, the antenna check still needs the 4 diodes on ``net1802``
+and ``net4498``. The other 540 are not needed by the check. All 544 stay in the layout, since
+taking them out changes the top's placement and routing and needs a new build and sign-off of
+the top.
 
 6.3 Two partition pins by hand
 ------------------------------
@@ -795,7 +882,13 @@ The locked outline goal passed (die area 1,266,161 um2). The partition's worst h
 corner. Static IR drop read 0.111% (1.331 mV) with ideal supplies on the 84 VDD and 81 VSS pin
 shapes, DRC found no marker (2,657 s, the kit's extra rules included), LVS passed, and the
 structure, electrical, power and equivalence checks passed with the spare cells in and no
-``[[allow]]`` entry for them. The top's sign-off did not run.
+``[[allow]]`` entry for them.
+
+``make signoff-top`` judged the top of ``d5f08c0``. When this record was committed it had
+passed 27 checks, among them ``structure``, ``equiv``, ``electrical``, ``slack``, ``clocks``,
+``antenna``, ``power``, ``ir``, ``lvs`` and ``mutants``, found ``frozen`` and ``rebuilt`` not
+applicable, failed none, and was running drc, with ``levels``, ``goals``, ``faults`` and
+``record`` to follow. The top has no verdict in this record.
 
 8. Record and release
 =====================
@@ -806,9 +899,14 @@ structure, electrical, power and equivalence checks passed with the spare cells 
     SIGNOFF PASS acq_part: 30 passed; not applicable: frozen, levels, faults, record
     N/A   record       16 figures were written to runs/signoff.csv, not compared
 
-The top's rows of ``runs/signoff.csv`` stay those of R25, since ``make record-top`` did not run.
+``make record-top`` ran every check of the top of ``d5f08c0`` but drc, whose figure is not
+recorded, and wrote the top's rows::
+
+    SIGNOFF PARTIAL acq_top (not signed off): 29 passed; not applicable: frozen, rebuilt, faults, record; not run: drc
+    figures: ... cell_area_um2=3.2746e+05 ... power_mw=129.77 period_ns=8.695 setup_slack_ns=0.53611 hold_slack_ns=0.067975 ...
+
 ``make release-part`` then ran ``signoff run --release`` on the partition, every check, compared
-with that record::
+with the partition's record::
 
     SIGNOFF PASS acq_part: 31 passed; not applicable: frozen, levels, faults
     figures: ... power_mw=27.279 period_ns=8.695 setup_slack_ns=1.2082 hold_slack_ns=0.053 ...
@@ -819,11 +917,8 @@ took 908 s against the sign-off run's 2,657 s.
 9. Project's own checks
 =======================
 
-The partition's own steps of ``make signoff`` ran on R26's partition. The table gives their
-results. The top's steps, and those that read both levels (``check-clock-flat``,
-``check-flat-timing``, ``check-tm2``, ``check-abstract-top``, ``check-abstract-antenna-top``,
-``check-abstract-antenna-test``, ``check-floorplan-top``, ``check-scan-top``,
-``check-spares-top``, ``top-rules``), did not run.
+Every own step of ``make signoff`` ran, the partition's on ``32a9db2`` and the top's on
+``d5f08c0``. The table gives their results.
 
 ============================  =========================================================================
 Step                          Result
@@ -837,18 +932,34 @@ check-clock-part              PASS: insertion 1.567 ns, skew 0.157 ns (slow)
 check-abstract-antenna-part   PASS: 137 pins, no area missing or off by more than 1%
 check-spares-part             PASS (section 5)
 fourstate                     PASS: 2,683 output samples, no unknown after reset
+top-rules                     PASS: all three rules; rule 2 0 shapes; 860 reserved tracks clear, no
+                              shape on any; 0 padding broken
+check-floorplan-top           PASS (placed top)
+check-scan-top                PASS: a shift through every chain of the top and partitions, 2,922
+                              cycles
+check-clock-flat              PASS: insertion 2.175 ns, skew 0.375 ns (slow; section 2.5)
+check-flat-timing             PASS: setup +0.536 ns, hold +0.053 ns, worst of both modes and three
+                              corners
+check-tm2                     PASS: no TopMetal2 shape in either database or GDS
+check-abstract-top            PASS: every strap a pin, no layer open beyond the pins and the clear
+                              reserved tracks
+check-abstract-antenna-top    PASS: 188 pins, no area missing or off by more than 1%
+check-abstract-antenna-test   PASS: all five damaged abstracts caught
+check-spares-top              PASS (section 5)
 ============================  =========================================================================
 
 ``make handoff-part`` then wrote every view of the partition from R26's database and read each
-back, the spare list among them (676 spares listed, 676 in the netlist), and passed. The
-partition's rules report, as ``make part-rules`` wrote it (``flow/rules/report.tcl``), is
-``runs/r26_part_rules_report.txt``.
+back, the spare list among them (676 spares listed, 676 in the netlist), and passed, and
+``make handoff-top`` did the same for the top (767 spares listed, 767 in the netlist). ``make
+rules-report`` passed all three rules at both levels. Its page, as ``flow/rules/report.tcl``
+wrote it, is ``runs/r26_rules_report.txt``. ``runs/images/r26_top_routed.png`` is the top's final
+stage picture.
 
 10. Against R21 and R25
 =======================
 
-The table sets R26's partition beside R21, release 1.0, and R25, release 1.2. The top and flat
-figures of R26 were not measured, since the top has no final database.
+The table sets R26 beside R21, release 1.0, and R25, release 1.2. The top and flat figures are
+those of the top of ``d5f08c0``.
 
 .. list-table::
    :header-rows: 1
@@ -889,9 +1000,34 @@ figures of R26 were not measured, since the top has no final database.
      - 10 shapes, 51.44 um
      - 0 shapes
      - 0 shapes
+   * - top setup, hold (ns)
+     - +0.301, +0.056
+     - +0.523, +0.070
+     - +0.536, +0.068
+   * - flat setup, hold (ns), both modes and three corners
+     - +0.301, +0.036
+     - +0.523, +0.054
+     - +0.536, +0.053
+   * - flat insertion, skew at slow (ns)
+     - 2.305, 0.263
+     - 2.224, 0.196
+     - 2.175, 0.375
+   * - top cells, placed and routed
+     - 16,714
+     - 16,747
+     - 17,625, of them 767 spares
+   * - power, top with its four partitions (mW)
+     - 125.3
+     - 125.2
+     - 129.8
+   * - top rule 2
+     - 32 shapes, 98.47 um
+     - 0 shapes
+     - 0 shapes
 
 The partition meets the bars of this release against R21: its hold slack (+0.053 ns against the
-flat +0.036 ns of R21), its insertion delay and its skew. Three figures moved by more than 20 ps
+flat +0.036 ns of R21), its insertion delay and its skew. Flat setup, flat hold and the flat
+insertion delay meet theirs. The flat skew, 0.375 ns against 0.263 ns, does not (section 2.5). Three figures moved by more than 20 ps
 against R25, or past the 2% of the record.
 
 * Setup rose by 50 ps on the same worst path, the odd window bank's read into its capture
@@ -906,4 +1042,8 @@ against R25, or past the 2% of the record.
   clock power. The partition's clock power is 9.67 mW of the 27.28 mW, and R25's split
   was not recorded, so the spares' share was not measured apart.
 
-The skew rose by 15 ps against R25 and stays 5 ps under R21's. Section 2.3 gives its cause.
+The partition's skew rose by 15 ps against R25 and stays 5 ps under R21's. Section 2.3 gives
+its cause. The flat skew rose by 179 ps against R25, from the top's spare flops (section 2.5).
+The top's power rose by 4.6 mW, four times the partition's 1.0 mW and 0.6 mW at the top's own
+logic and spares. The flat insertion delay fell by 49 ps, and the top's own figures were not
+split further.

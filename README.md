@@ -15,8 +15,8 @@ registers are in [doc/interface.rst](doc/interface.rst), the review findings are
 The picture shows the routed top of run R25, as its final stage (flow/top/final.tcl) draws it: the
 north-east quarter is the notch left for the receive converter, u_part1 to u_part3 form the south
 row, u_part0 sits north-west, and the top's own logic fills the spine and the top block with its
-four ring banks. The routed partition of run R26, with its spare cells, drawn by flow/part/final.tcl, is in
-[doc/images/acq_part_routed.png](doc/images/acq_part_routed.png), and its spare groups alone in
+four ring banks. The routed partition of run R26, with its spare cells, drawn by
+flow/part/final.tcl, is in [doc/images/acq_part_routed.png](doc/images/acq_part_routed.png), and its spare groups alone in
 [runs/images/r26_part_spares.png](runs/images/r26_part_spares.png).
 
 **Status.** Release 1.2 is run R25: one `make signoff`, end to end, built both levels from a
@@ -30,9 +30,10 @@ short at the top's setup and in the insertion delays. The partition's setup slac
 below R21's (section "Against earlier runs").
 
 Release 1.3, which adds spare cells and antenna data on the abstracts' pins, is in progress (run
-R26, section "Release 1.3, in progress"): its partition, commit `32a9db2`, is signed off by
-`signoff` and under the rules, and the top's build stops in its final stage on a clock trunk
-below Metal4. Until the top is rebuilt and signed off, release 1.2 is the block to hand off.
+R26, section "Release 1.3, in progress"). Its partition, commit `32a9db2`, is signed off by
+`signoff` and under the rules. Its top misses release 1.0's flat skew bar on the spare flops'
+clock, and its build was not one clean clone. Until release 1.3 is made, release 1.2 is the block
+to hand off.
 
 **RTL freeze.** The RTL is frozen at the end of the first full pass (plan, section 13), with the
 outline of plan section 9.5: partition 1,372.80 x 922.32 um, top 4,187.52 x 2,093.76 um with the
@@ -91,10 +92,9 @@ It runs the bench, coverage (90% of lines and branches) and mutants at both leve
 pipeline assertions, the partition flow through placement with its floorplan, scan and rule
 checks, the top's placement on the committed partition views, `signoff run --early` on each
 level, the clock pin phase check on the partition's tree stage, and the bad-input tests of the
-project's own checks. It passed in 531 s in a clean clone with an empty HOME at commit `5a6a804`,
-the release commit of release 1.2 (later commits change records, documents and two comments in
-flow/top). Other
-targets:
+project's own checks. It passed in 1,159 s in a clean clone with an empty HOME at commit
+`13a52dc`, beside a sign-off run (later commits change the top's last flow stages, records and
+documents). Other targets:
 
 | Target | What it does |
 |---|---|
@@ -155,36 +155,38 @@ Yosys with read_slang, Verilator 5, Icarus Verilog 13, KLayout and the IHP SG13G
 Release 1.3 adds spare cells at both levels for fixes in metal alone, and antenna areas on every
 signal pin of both abstracts. It is a base-layer change with the RTL frozen. The outline, supply
 straps, reserved tracks and padding are those of release 1.2, and the partition's pins stand at
-release 1.2's places. It is not yet made: run R26
-([runs/r26_release.rst](runs/r26_release.rst)), a clean clone of commit `32a9db2`, signed off the
-partition, and the top's build stopped in its final stage.
+release 1.2's places. It is not yet made. Run R26
+([runs/r26_release.rst](runs/r26_release.rst)) built a clean clone of commit `32a9db2` and signed
+off its partition. The top's final stage stopped there on a clock trunk below Metal4. The repair
+landed as commit `d5f08c0`, and the same clone built the top's last stages from it.
 
 - Spare cells (plan, section 14): groups of thirteen low-drive cells (a scan flop with reset, a
   clock gate, an inverter, a NAND2, a NOR2, an AOI21, an OAI21, a 2:1 mux, an XOR2 and a buffer,
   with three ties of their own) on a regular grid, placed and fixed before global placement. The
   partition holds 52 groups (10,095 um2, 2.1% of its cell area, every row point within 94 um of
-  a group) and the top's placement 59 (11,454 um2, every row point within 99 um).
+  a group) and the top 59 (11,454 um2, 3.5%, every row point within 99 um).
   `make check-spares-part` and `make check-spares-top` judge each routed database, and the spare
   list of each level is a hand-off view.
 - Antenna data: `flow/common/abstract_antenna.tcl` writes `ANTENNAGATEAREA`, `ANTENNADIFFAREA`,
   `ANTENNAPARTIALMETALAREA` and `ANTENNAPARTIALCUTAREA` into each abstract from its routed
   database, and `make check-abstract-antenna-part` and `-top` hold every area within 1% of the
-  database's. The partition's abstract in views/acq_part carries them, and the top reads it.
+  database's (137 partition pins, 188 top pins, both passed). With the partition's gate areas
+  seen, the top's antenna check still needs 4 of the 544 diodes beside partition pins. All 544
+  stay.
 
 The table gives each level's state in R26.
 
 | Level | `signoff run` | `signoff run --release` | Rules report | State |
 |---|---|---|---|---|
-| `acq_part` | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 31 checks | rules 1, 2 and 3 pass (`make part-rules`) | signed off by `signoff` and under the manufacturability rules |
-| `acq_top` | not run | not run | not run | open: the final stage's trunk repair left 4 routing violations |
+| `acq_part`, `32a9db2` | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 31 checks | rules 1, 2 and 3 pass | signed off by `signoff` and under the manufacturability rules |
+| `acq_top`, `d5f08c0` over `32a9db2`'s earlier stages | running when this page was committed: 27 passed, none failed, drc not ended | not yet run | rules 1, 2 and 3 pass | open: flat skew bar missed, and not one clean build |
 
-The top's first repair round routed the clock trunk `clknet_0_u_reference.config_clk` partly on
-Metal3 (rule 2), and the final stage's repair, which routes such a trunk again alone with every
-other wire held, could not route it clean beside the signal wires that had taken its tracks. The
-partition's own checks passed (spares 2.105% and 93.95 um, antenna areas on all 137 pins within
-1%, insertion delay 1.567 ns and skew 0.157 ns, hold +0.053 ns, utilization 51.1% and 50.0%
-without the spares). The top, the flat figures, the top's abstract and the partition-pin diode
-count remain to be built and read.
+Against release 1.0's bars (run R21), the partition's insertion delay (1.567 ns) and skew
+(0.157 ns), the flat setup (+0.536 ns), the flat hold (+0.053 ns) and the flat insertion delay
+(2.175 ns) are met. The flat skew is not: 0.375 ns against 0.263 ns, from the top's spare flops
+on the spine under the notch, whose branch of the spare clock domain arrives 0.25 ns before the
+registers (R26 record, section 2.5). Release 1.3 therefore needs that fix and one clean build of
+a single commit.
 
 ## Release 1.2
 
@@ -273,10 +275,12 @@ a window bank's read into its capture register at both runs.
 
 [signoff/pending](signoff/pending) holds no row: no check misses. The open items are these.
 
-- Release 1.3's top: the final stage's trunk repair leaves violations where the repair rounds
-  have routed a trunk below Metal4 and signal wires have taken its tracks (run R26, section 2.4).
-  The top's sign-off, record and release, the flat checks, the top's abstract with antenna data
-  and the count of partition-pin diodes that the top's antenna check still needs wait on it.
+- Release 1.3's top: the flat skew is 0.375 ns against release 1.0's 0.263 ns, since the top's
+  spare clock domain is balanced by its mean while its branch under the notch arrives 0.25 ns
+  early (run R26, section 2.5). Its spare leaves need aligning by their own arrivals, and release
+  1.3 then needs one clean build of a single commit.
+- 540 of the 544 diodes beside partition pins are no longer needed by the top's antenna check
+  and stay in the layout (run R26, section 6.2).
 - The committed views/acq_part are release 1.3's partition, with spare cells and antenna data,
   while release 1.2's hand-off holds release 1.2's partition. Release 1.2 is rebuilt from its
   own commit, `5a6a804`.
