@@ -92,9 +92,8 @@ It runs the bench, coverage (90% of lines and branches) and mutants at both leve
 pipeline assertions, the partition flow through placement with its floorplan, scan and rule
 checks, the top's placement on the committed partition views, `signoff run --early` on each
 level, the clock pin phase check on the partition's tree stage, and the bad-input tests of the
-project's own checks. It passed in 1,159 s in a clean clone with an empty HOME at commit
-`13a52dc`, beside a sign-off run (later commits change the top's last flow stages, records and
-documents). Other targets:
+project's own checks. It passed in 1,070 s in a clean clone with an empty HOME at commit
+`9d3550a`, beside a sign-off run (the commit after it changes this page alone). Other targets:
 
 | Target | What it does |
 |---|---|
