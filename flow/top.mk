@@ -84,7 +84,8 @@ $(eval $(call top_step,$(TOP_BUILD)/placed.odb,flow/top/place.tcl,place,$(TOP_BU
 $(eval $(call top_step,$(TOP_BUILD)/reports/congestion.rpt,flow/top/congestion.tcl,congestion,$(TOP_BUILD)/placed.odb))
 
 $(eval $(call top_step,$(TOP_BUILD)/cts.odb,flow/top/cts.tcl,cts,$(TOP_BUILD)/placed.odb))
-$(eval $(call top_step,$(TOP_BUILD)/grt.odb,flow/top/global_route.tcl,grt,$(TOP_BUILD)/cts.odb))
+$(eval $(call top_step,$(TOP_BUILD)/spare_clock.odb,flow/top/spare_clock.tcl,spare_clock,$(TOP_BUILD)/cts.odb))
+$(eval $(call top_step,$(TOP_BUILD)/grt.odb,flow/top/global_route.tcl,grt,$(TOP_BUILD)/spare_clock.odb))
 $(eval $(call top_step,$(TOP_BUILD)/trunks.odb,flow/top/trunk_route.tcl,trunks,$(TOP_BUILD)/grt.odb))
 $(eval $(call top_step,$(TOP_BUILD)/route.odb,flow/top/detail_route.tcl,route,$(TOP_BUILD)/trunks.odb))
 

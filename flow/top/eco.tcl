@@ -76,52 +76,6 @@ set hold_margin       [expr {$last_round ? 0.07 : 0.05}]
 set hold_setup_margin [expr {$last_round ? 0.35 : 0.0}]
 global_route -start_incremental
 
-# ------------------------------------------------------------------------------
-# Spare flop clock alignment
-# ------------------------------------------------------------------------------
-# The spare flops under the notch hang on a small domain of long unbuffered
-# wires, which arrived 0.16 to 0.25 ns earlier on the extracted wire than on
-# the tree stage's estimate, and up to 0.29 ns before the registers' median
-# (run R26). On the extracted wire, a spare leaf that runs early of that
-# median by more than half a step takes delay buffers ahead of its leaf
-# buffer, one sg13g2_buf_2 of about 0.12 ns a step.
-source flow/common/clock_tree.tcl
-set db  [ord::get_db]
-set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-sta::worst_slack_cmd max
-set register_times {}
-set spare_times    [dict create]
-dict for {pin by_corner} [dict get [::clock_arrival::latencies] core_clk] {
-  set iterm [sta::sta_to_db_pin $pin]
-  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
-  set inst [$iterm getInst]
-  set time [sta::time_sta_ui [dict get $by_corner slow]]
-  if {[regexp {^core_clk_spare_leaf_net_[0-9]+$} [[$iterm getNet] getName]]} {
-    dict set spare_times [[$iterm getNet] getName] $time
-  } elseif {![string match spare_* [$inst getName]] && ![[$inst getMaster] isBlock]} {
-    lappend register_times $time
-  }
-}
-set register_times  [lsort -real $register_times]
-set register_median [lindex $register_times [expr {[llength $register_times] / 2}]]
-set align_step      0.12
-set align_lines     {}
-set align_buffers   0
-dict for {name time} $spare_times {
-  set steps [expr {int(round(($register_median - $time) / $align_step))}]
-  if {$steps <= 0} continue
-  set leaf  [[[$block findNet $name] getFirstOutput] getInst]
-  set pin   [$leaf findITerm A]
-  lassign [$leaf getLocation] x y
-  for {set i 0} {$i < $steps} {incr i} {
-    delay_buffer ${name}_align_${to}_$i $pin [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]
-    incr align_buffers
-  }
-  lappend align_lines [format "%-28s %.3f ns, %d steps" $name $time $steps]
-}
-puts "spare clock alignment: registers' median [format %.3f $register_median] ns,\
-  $align_buffers buffers on [llength $align_lines] spare leaves"
-
 # The register paths' single-size gates (sg13g2_o21ai_1, sg13g2_nand3_1)
 # drive 60 to 130 fF of wire at up to 1.95 ns of slew (run R13), which no
 # sizing mends and which slows the next gate too. Slew over 40% of the
@@ -175,11 +129,6 @@ puts $report "nets routed again    [llength [lsort -unique $nets]]"
 puts $report "antenna rounds       $antenna_rounds"
 puts $report "routing violations   $drc_count"
 puts $report "antenna nets         $antenna_nets"
-puts $report [format "spare clock leaves   %d buffers on %d leaves, registers' median %.3f ns (slow)" \
-  $align_buffers [llength $align_lines] $register_median]
-foreach line $align_lines {
-  puts $report "  $line"
-}
 close $report
 if {$result ne $to} {
   error "eco: $drc_count routing violations, $antenna_nets nets break antenna rules"

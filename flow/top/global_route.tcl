@@ -4,7 +4,7 @@
 # ==============================================================================
 
 source flow/top/load.tcl
-read_stage $top_build/cts.odb 1
+read_stage $top_build/spare_clock.odb 1
 
 set db    [ord::get_db]
 set block [ord::get_db_block]
