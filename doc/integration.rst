@@ -5,23 +5,23 @@ Acquisition bank: integration
 1 Block and views
 =================
 
-The acquisition bank is placed in the chip as one hard block, ``acq_top``. It holds four
-instances of the hardened partition ``acq_part`` and the four ring SRAMs, and its function,
-ports and registers are specified in ``doc/plan.rst`` and ``doc/interface.rst``. Both levels
-were built and signed off in run R25, the run of release 1.2, in which one ``make signoff`` built
-commit ``5a6a804`` from a clean clone. The sign-off command gave SIGNOFF PASS at each level, with
-31 checks passed, and passed again at the release bars (``make release``). Every check of the
-project passed, the three rules of the rules report among them. Releases 1.1 and 1.2 changed
-placement and routing inside the block only: the outline, pins, supply straps, reserved tracks
-and padding are those of release 1.0 (run R21). A figure below that names R25 was read on R25's
-databases or views. A figure that names R21 was read on release 1.0's and was not read again,
-since it rests on the outline, pins, straps or floorplan that the later releases left as they
-were. The runs are
-recorded in ``runs/``.
+The acquisition bank is placed in the chip as one hard block, ``acq_top``. It holds four instances
+of the hardened partition ``acq_part`` and the four ring SRAMs, and its function, ports and
+registers are specified in ``doc/plan.rst`` and ``doc/interface.rst``. Both levels were built and
+judged in run R28, the run of release 1.3, in which a clean clone of commit ``7782e48`` built both
+levels and ran every step of ``make signoff``. The partition's ``signoff run`` gave SIGNOFF PASS
+with 31 checks. The top's had passed 27 checks and failed none, and was running drc, when this page
+was written. Every check of the project passed, the three rules of the rules report among them.
+Releases 1.1 to 1.3 changed the block's inside only: release 1.3 added spare cells and the
+abstracts' antenna data, and the outline, pins, supply straps, reserved tracks and padding are
+those of release 1.0 (run R21). A figure below that names R28 was read on R28's databases or views.
+A figure that names R21 was read on release 1.0's and was not read again, since it rests on the
+outline, pins, straps or floorplan that the later releases left as they were. The runs are recorded
+in ``runs/``.
 
 ``make handoff`` writes the views of each level into ``build/handoff/acq_top`` and
-``build/handoff/acq_part``. The table lists them. The views there were written from R25's
-databases at commit ``5a6a804``. Every figure below that the abstract gives was read from that
+``build/handoff/acq_part``. The table lists them. The views there were written from R28's
+databases at commit ``7782e48``. Every figure below that the abstract gives was read from that
 abstract.
 
 .. list-table::
@@ -175,15 +175,58 @@ pins by edge and layer, as the abstract declares them.
 The south pins alternate between Metal2 on even and Metal4 on odd 0.48 um tracks (25 each). The
 odd Metal4 tracks are never reserved. The supply pins are on TopMetal1 (section 3.2).
 
-Neither ``acq_top.lef`` nor ``acq_part.lef`` declares an antenna gate or diffusion area for any
-pin. Inside the block, every top net that ends on a partition input gets an ``sg13g2_antennanp``
-diode beside the partition pin, and every net from a partition output gets one beside each gate
-input that it drives (``flow/top/global_route.tcl``), 544 diodes in all (R25, as in R21). The
-top's own nets are then repaired with the same diode after global and after detailed routing, 632
-diodes in all at the top, and R25's sign-off found no antenna violation. No diode is added at the block's own pins for the chip's
-wire. The chip's antenna check must therefore treat every pin of the block as one with no
-declared area. A check on the abstract alone finds no gate behind an input pin, so it judges the
-chip's wire to that pin against no gate of the block (open item 3).
+Both abstracts declare antenna data on every signal pin, as LEF 5.8 defines it. The statements
+are written by ``flow/common/abstract_antenna.tcl`` from the level's final routed database and
+the kit's cell views, and the abstract says so in a comment.
+
+* ``ANTENNAGATEAREA``, under the model ``OXIDE1``, is the gate area of the level's cell inputs on
+  the pin's net. At the top, a partition input on the net counts with the gate area that the
+  partition's abstract declares.
+* ``ANTENNADIFFAREA`` is the diffusion area of the net's drivers and antenna diodes.
+* ``ANTENNAPARTIALMETALAREA`` and ``ANTENNAPARTIALCUTAREA`` give, for each layer of the level's
+  own wire on the net, the area of the union of its segments, vias and the router's patches. The
+  pin's own shape is not counted.
+
+Gate and diffusion area are declared on every signal pin, as 0 where the net has none, and a
+partial area on every layer that the net's wire uses. The table gives the figures of R28's
+abstracts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - ``acq_top.lef``
+     - ``acq_part.lef``
+   * - signal pins
+     - 188
+     - 137
+   * - largest gate area
+     - 1.4508 um2 (``apb_pclk``)
+     - 1.4508 um2 (``clk``)
+   * - largest diffusion area
+     - 2.0154 um2 (``apb_pwdata[10]``)
+     - 2.0154 um2 (``ld_data[59]``)
+   * - largest partial metal area
+     - 300.9641 um2 (``det_data[18]``)
+     - 238.5041 um2 (``ld_data[61]``)
+
+``make check-abstract-antenna-top`` and ``make check-abstract-antenna-part`` compute every area
+again from the routed database and fail when a signal pin lacks its gate or diffusion area or a
+layer of its wire, or declares an area more than 1% off the database's. Both passed on R28 with
+no statement missing and no area off, the worst difference 0.0000%. The run record of R26 works
+out two partition pins by hand, on the partition that R28 rebuilt unchanged.
+
+The top reads the partition's abstract with these data, so its antenna repair and check see the
+partition's gates behind its input pins. Inside the block, every top net that ends on a partition
+input also has an ``sg13g2_antennanp`` diode beside the partition pin, and every net from a
+partition output one beside each gate input that it drives (``flow/top/global_route.tcl``), 544
+diodes in all. With the partition's gate areas seen, the top's antenna check passes on R28's
+database without any of them (``make partition-diodes``). They stay in the layout, since taking
+them out needs a new build and sign-off of the top. The top's own nets are repaired with the same
+diode after global and after detailed routing, 636 diodes in all at the top with those 544, and
+R28's sign-off found no antenna violation at either level. No diode is added at the block's own
+pins for the chip's wire.
 
 2.4 Layers and areas left to the chip
 -------------------------------------
@@ -289,6 +332,38 @@ open beyond these, out of the 6,575,746 um2 of the outline, as the abstract chec
 The chip's routing therefore reaches the block over the L only at its pins and on the clear
 reserved tracks, which section 2.4 leaves to it.
 
+2.6 Spare cells
+---------------
+
+Both levels carry groups of spare cells for a fix in metal alone (plan, section 14). A group
+holds a scan flop with reset, a clock gate, an inverter, a NAND2, a NOR2, an AOI21, an OAI21, a
+2:1 mux, an XOR2 and a buffer, all at low drive, with three tie cells of its own. Every
+spare input is held by a tie of its group, every output is unconnected, and every cell is fixed
+(FIRM) where the placement stage put it. The table gives the groups of R28.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - Level
+     - Groups
+     - Area
+     - Reach, row point to a group
+   * - ``acq_part``, each partition
+     - 52 (676 cells)
+     - 10,095 um2, 2.105% of its cell area
+     - 93.95 um at most
+   * - ``acq_top``, spine and top block
+     - 59 (767 cells)
+     - 11,454 um2, 3.531% of its cell area
+     - 98.30 um at most
+
+The spare list of each level (``acq_top.spares.tsv`` and ``acq_part.spares.tsv``, section 1)
+gives every spare cell with its master, place and orientation. The spare flops are clocked on
+every edge by the core clock, never behind a functional clock gate, and are on no scan chain
+(section 7). The spare clock gates have their clock held low. A fix that uses a spare cuts its
+inputs from the tie net and joins them, and its output, to the nets of the fix.
+
 3 Supply
 ========
 
@@ -362,10 +437,10 @@ them (84 shapes of VDD, 83 of VSS).
 ``make check-abstract-top`` fails if a strap of the pattern is not pin over its whole length or
 lies under a TopMetal1 obstruction. It passed on the abstract written from R21's database.
 
-R25's static IR analysis placed its ideal supplies on the supply pin shapes of its database, 98
+R28's static IR analysis placed its ideal supplies on the supply pin shapes of its database, 98
 of VDD and 99 of VSS, the same counts as R21's, which lay over the spine, the top block and the
 two channel straps, from y = 929.25 on VDD and 929.38 on VSS (R21). The drop of section 3.4 is
-therefore R25's figure for a chip that feeds the block on those shapes, which all lie within the
+therefore R28's figure for a chip that feeds the block on those shapes, which all lie within the
 pins above.
 
 3.3 Grid inside the block
@@ -407,21 +482,21 @@ the figures, in percent of 1.20 V.
    :widths: 12 26 26 36
 
    * - Rail
-     - Partition, R25 (limit 2.0%)
-     - Top, R25 (limit 1.0%)
+     - Partition, R28 (limit 2.0%)
+     - Top, R28 (limit 1.0%)
      - Both levels
    * - VDD
-     - 0.093% (1.11 mV)
-     - 0.288% (3.45 mV)
-     - 0.093 + 0.288 = 0.381%
+     - 0.098% (1.17 mV)
+     - 0.264% (3.16 mV)
+     - 0.098 + 0.264 = 0.362%
    * - VSS
      - 0.111% (1.33 mV)
-     - 0.295% (3.54 mV)
-     - 0.111 + 0.295 = 0.406%
+     - 0.280% (3.36 mV)
+     - 0.111 + 0.280 = 0.391%
 
 The requirements share the 3% out between the levels, and the plan gives all of it to the
 partition and the top. Neither gives the chip's own grid a share. Taken at their measured values,
-the two levels leave 3 - 0.381 = 2.619% on VDD and 3 - 0.406 = 2.594% on VSS for the chip's drop
+the two levels leave 3 - 0.362 = 2.638% on VDD and 3 - 0.391 = 2.609% on VSS for the chip's drop
 up to the block's supply pins. The chip's share is a budget that the chip's integration must
 settle (open item 1).
 
@@ -572,28 +647,29 @@ figures at the slow, typical and fast corners.
      - Slow
      - Typical
      - Fast
-   * - ``core_clk`` insertion delay, flat across both levels (limit 5.1 ns), R25
-     - 2.224 ns
-     - 1.449 ns
-     - 1.026 ns
-   * - ``core_clk`` skew, flat across both levels (limit 0.7 ns), R25
-     - 0.196 ns
-     - 0.147 ns
-     - 0.145 ns
-   * - mean ``core_clk`` arrival at the port registers, R25
-     - 2.060 ns
-     - 1.329 ns
-     - 0.925 ns
-   * - mean ``apb_pclk`` arrival at the port registers, R25
-     - 0.490 ns
-     - 0.313 ns
-     - 0.214 ns
-   * - mean ``fe_clk`` arrival at the port registers, R25
-     - 0.310 ns
+   * - ``core_clk`` insertion delay, flat across both levels (limit 5.1 ns), R28
+     - 2.171 ns
+     - 1.419 ns
+     - 1.018 ns
+   * - ``core_clk`` skew, flat across both levels (limit 0.7 ns), R28
+     - 0.250 ns
      - 0.198 ns
-     - 0.135 ns
+     - 0.186 ns
+   * - mean ``core_clk`` arrival at the port registers, R28
+     - 1.991 ns
+     - 1.295 ns
+     - 0.910 ns
+   * - mean ``apb_pclk`` arrival at the port registers, R28
+     - 0.488 ns
+     - 0.311 ns
+     - 0.213 ns
+   * - mean ``fe_clk`` arrival at the port registers, R28
+     - 0.314 ns
+     - 0.201 ns
+     - 0.138 ns
 
-The flat figures come from ``make check-clock-flat`` over 13,105 sinks, and the port register
+The flat figures come from ``make check-clock-flat`` over 13,372 sinks, the spare flops among
+them, and the port register
 arrivals from sign-off.
 
 5.2 Resets
@@ -759,7 +835,7 @@ In the shift mode every clock runs at 40 ns, and every port gets a quarter of th
 
 The detection link is the block's tightest functional interface, at 3.5 ns on each side. The
 hand-off timing models give its arcs from the ``core_clk`` pin, the block's clock tree included.
-The table gives them at a load of 1 fF, from the models written from R25's database, as
+The table gives them at a load of 1 fF, from the models written from R28's database, as
 ``scripts/handoff/link_arcs.py`` reads them.
 
 .. list-table::
@@ -771,21 +847,21 @@ The table gives them at a load of 1 fF, from the models written from R25's datab
      - Typical (ns)
      - Fast (ns)
    * - ``core_clk`` to ``det_valid`` and ``det_data``, earliest
-     - 2.546
-     - 1.648
-     - 1.145
+     - 2.504
+     - 1.623
+     - 1.132
    * - ``core_clk`` to ``det_valid`` and ``det_data``, latest
-     - 3.112
-     - 1.980
-     - 1.357
+     - 3.067
+     - 1.969
+     - 1.358
    * - ``det_ready`` setup
-     - 1.721
-     - 0.918
-     - 0.476
+     - 1.592
+     - 0.853
+     - 0.426
    * - ``det_ready`` hold
-     - 0.854
-     - 0.619
-     - 0.492
+     - 0.911
+     - 0.662
+     - 0.534
 
 ``det_data[1:0]`` are constant 0, since every window start is a multiple of 4, and they carry no
 arc.
@@ -849,7 +925,11 @@ clock runs at 25 MHz. ``scan_mode`` bypasses the reset synchronisers and is the 
 every clock gate, and ``scan_en`` holds every flop on its scan input. Sign-off covers two modes,
 functional and shift, so a capture cycle with ``scan_mode`` at 1 and ``scan_en`` at 0 is not a
 constrained mode. ``make check-scan-top`` shifted a pattern through every chain of the placed top
-and partitions in 2,922 cycles (R21).
+and partitions in 2,922 cycles (R21, and again in R28).
+
+The spare flops of section 2.6, 52 in each partition and 59 at the top, are on no chain. Their
+scan inputs are held at tie cells, so a fix that takes one restitches no chain, and the project's
+scan checks name them as excluded.
 
 8 Views the figures rest on
 ===========================
@@ -870,33 +950,33 @@ rests on. A figure that rests on a typical-only or an abstract view is an estima
        partition, 860 and 1,322 in the top, R21)
      - estimate: the abstract obstructs Metal4 over the whole macro
    * - SRAM Liberty, slow 1.08 V 125 C
-     - setup: the partition's +1.158 ns, whose worst path is a window bank read into its
-       capture register (R25)
+     - setup: the partition's +1.208 ns, whose worst path is a window bank read into its
+       capture register (R28)
      - characterised corner
    * - SRAM Liberty, fast 1.32 V -55 C
-     - hold: the partition's +0.054 ns and the flat +0.054 ns (R25), whose worst path ends at a
-       window bank's data input
+     - hold: the partition's +0.053 ns and the flat +0.053 ns (R28), whose worst path ends at
+       the map SRAM's address input
      - characterised at -55 C, against -40 C for the standard cells of the same corner
    * - SRAM Liberty, typical 1.20 V 25 C
      - power on the workload (section 9) and the static IR drop computed from it (section 3.4)
      - estimate: typical corner only
    * - SRAM GDS
-     - DRC clean (R25)
+     - DRC clean (R28)
      - estimate: DRC reads the SRAMs as black boxes, and density was not checked
    * - SRAM at LVS
-     - LVS clean (R25)
+     - LVS clean (R28)
      - estimate: the SRAMs are black boxes, checked at their edges
    * - SRAM Verilog model
-     - bench and gate-level simulation (R25)
+     - bench and gate-level simulation (R28)
      - behavioural model, which sign-off's macro check found consistent with the LEF
    * - extraction rules
      - every slow and fast figure
      - estimate: nominal rules only, slow and fast taken as 1.12 and 0.88 times the nominal
        capacitance
    * - partition timing models
-     - the top's sign-off slack, setup +0.523 ns and hold +0.070 ns (R25), which times
+     - the top's sign-off slack, setup +0.422 ns and hold +0.071 ns (R28), which times
        ``acq_part`` through them
-     - abstract: flat timing over both levels reads setup +0.523 ns and hold +0.054 ns (R25)
+     - abstract: flat timing over both levels reads setup +0.422 ns and hold +0.053 ns (R28)
 
 9 Power on the workload
 =======================
@@ -911,28 +991,29 @@ table gives them.
    :widths: 44 28 28
 
    * - Figure
-     - Partition, R25
-     - Top, R25
+     - Partition, R28
+     - Top, R28
    * - total
-     - 26.27 mW
-     - 125.19 mW
+     - 27.28 mW
+     - 129.81 mW
    * - clock
-     - 8.93 mW
-     - 10.66 mW
+     - 9.67 mW
+     - 10.98 mW
    * - sequential
-     - 9.95 mW
-     - 8.94 mW
+     - 10.19 mW
+     - 9.23 mW
    * - combinational
-     - 6.99 mW
-     - 0.23 mW
+     - 7.03 mW
+     - 0.22 mW
    * - macros
      - 0.39 mW (three SRAMs)
-     - 105.35 mW (four partitions at 26.27 mW and four ring banks)
+     - 109.38 mW (four partitions at 27.28 mW and four ring banks)
    * - leakage
      - 0.007 mW
      - 0.005 mW, partitions not included
 
-At 1.20 V the block's total draws 125.19 / 1.20 = 104.3 mA.
+At 1.20 V the block's total draws 129.81 / 1.20 = 108.2 mA. The spare cells are in both
+levels' figures. Their flops are clocked on every edge, so part of their share is clock power.
 
 10 Open items
 =============
@@ -949,8 +1030,8 @@ The table gives every open item that touches integration, with its figure.
      - Status
    * - 1
      - The chip's share of the 3% static IR drop at the block's supply pins
-     - none given by the requirements or the plan, 2.619% on VDD and 2.594% on VSS left by the
-       measured drops of R25 (section 3.4)
+     - none given by the requirements or the plan, 2.638% on VDD and 2.609% on VSS left by the
+       measured drops of R28 (section 3.4)
      - open: a budget for the chip's integration to settle
    * - 2
      - The share of the clock uncertainty left to the chip's jitter
@@ -958,7 +1039,8 @@ The table gives every open item that touches integration, with its figure.
        (section 5.3)
      - open: for the chip to confirm
    * - 3
-     - The abstracts carry no antenna data for the block's pins
-     - no antenna gate or diffusion area in ``acq_top.lef`` or ``acq_part.lef``, diodes at the
-       partition edges inside the block (section 2.3)
-     - open: the chip's antenna check treats the block's pins as having no declared area
+     - Antenna data for the block's pins
+     - every signal pin of ``acq_top.lef`` and ``acq_part.lef`` declares its gate, diffusion and
+       partial wire areas, held within 1% of the routed database by the project's check (R28,
+       section 2.3)
+     - closed in release 1.3

@@ -15,7 +15,8 @@ are its partition and top. R18 rebuilt both levels from a clean clone with one `
 and R21 did so again for release 1.0. R22 holds the trials of the fourth attempt at rule 2, and
 R23 is the clean build of release 1.1. R24 holds the trials on release 1.1's timing misses, and
 R25 is the clean build of release 1.2. R26 holds the spare-cell trials and the first clean build
-of release 1.3, whose top was finished on a later commit.
+of release 1.3, whose top was finished on a later commit. R27 is a clean build whose top stopped
+on the spare clock buffers of its repair rounds, and R28 is the clean build of release 1.3.
 
 .. list-table::
    :header-rows: 1
@@ -362,6 +363,46 @@ of release 1.3, whose top was finished on a later commit.
      - 0
      - \-
      - `R26 <r26_release.rst>`_
+   * - R27
+     - acq_part
+     - release 1.3 candidate ``9e87cc5``, SIGNOFF PASS, as R26
+     - +1.208
+     - 0
+     - +0.053
+     - 0
+     - 0
+     - 479,764
+     - `R28 <r28_release.rst>`_, section 2.3
+   * - R27
+     - acq_top
+     - release 1.3 candidate ``9e87cc5``, stopped in ``trunk_signals`` on 2 trunks below Metal4
+     - \-
+     - \-
+     - \-
+     - 0
+     - \-
+     - \-
+     - `R28 <r28_release.rst>`_, section 2.3
+   * - R28
+     - acq_part
+     - release 1.3 ``7782e48``, SIGNOFF PASS, rules passed
+     - +1.208
+     - 0
+     - +0.053
+     - 0
+     - 0
+     - 479,764
+     - `R28 <r28_release.rst>`_
+   * - R28
+     - acq_top
+     - release 1.3 ``7782e48``, record 29 passed, sign-off in drc, rules passed
+     - +0.422
+     - 0
+     - +0.071
+     - 0
+     - 0
+     - \-
+     - `R28 <r28_release.rst>`_
 
 2. Figures that are not runs
 ============================

@@ -270,7 +270,8 @@ aligned the spare domain's mean with the others (2.019 ns against 1.991 to 2.056
 notch branch runs 1.2 mm along the spine, and its sinks came out 0.25 ns before the registers.
 The flat insertion delay (2.175 ns), the flat setup and hold and every sign-off limit are met,
 but this bar of the release is not. Aligning each spare leaf of the top by its own arrival, as
-section 2.3 does for the partition's domain, is the fix, and is not made in this run.
+section 2.3 does for the partition's domain, is the fix, and is not made in this run. Run R28
+aligns them, and its record gives the cause in full (R28 record, section 2).
 
 3. Wall times
 =============

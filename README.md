@@ -12,74 +12,75 @@ registers are in [doc/interface.rst](doc/interface.rst), the review findings are
 
 ![Top level after routing](doc/images/acq_top_routed.png)
 
-The picture shows the routed top of run R25, as its final stage (flow/top/final.tcl) draws it: the
+The picture shows the routed top of run R28, as its final stage (flow/top/final.tcl) draws it: the
 north-east quarter is the notch left for the receive converter, u_part1 to u_part3 form the south
 row, u_part0 sits north-west, and the top's own logic fills the spine and the top block with its
-four ring banks. The routed partition of run R26, with its spare cells, drawn by
-flow/part/final.tcl, is in [doc/images/acq_part_routed.png](doc/images/acq_part_routed.png), and its spare groups alone in
-[runs/images/r26_part_spares.png](runs/images/r26_part_spares.png).
+four ring banks. The routed partition of runs R26 and R28, which is the same in both, with its
+spare cells, drawn by flow/part/final.tcl, is in
+[doc/images/acq_part_routed.png](doc/images/acq_part_routed.png). The spare groups alone are in
+[runs/images/r26_part_spares.png](runs/images/r26_part_spares.png) and
+[runs/images/r28_top_spares.png](runs/images/r28_top_spares.png).
 
-**Status.** Release 1.2 is run R25: one `make signoff`, end to end, built both levels from a
-clean clone of commit `5a6a804`, and `make release` then ran the release bars on its databases.
-`signoff run` ends in SIGNOFF PASS for the partition and for the top (31 checks each, DRC and LVS
-included), under the release bars too. The project's manufacturability report passes all three
-rules at both levels, so both levels are signed off under the manufacturability rules too. The
-top's and the flat slack, the flat insertion delay and skew, and the partition's insertion delay
-and skew are at or better than release 1.0's (run R21), where release 1.1 (run R23) had fallen
-short at the top's setup and in the insertion delays. The partition's setup slack stays 3 ps
-below R21's (section "Against earlier runs").
+**Status.** Release 1.3 is run R28 ([runs/r28_release.rst](runs/r28_release.rst)): a clean clone of
+commit `7782e48` built both levels and ran every step of `make signoff`. The partition ends in
+SIGNOFF PASS (31 checks) and passes all three rules. The top passes all three rules, every own
+check and every release bar of timing and clock against release 1.0 (run R21), and its record run
+passed 29 checks with drc left out. Its `signoff run` started at 08:22 by the machine's clock and,
+when this page was committed, had passed 27 checks, failed none and was running drc, so the top has
+no verdict yet and release 1.3 is not made. Until it is, release 1.2 is the block to hand off.
 
-Release 1.3, which adds spare cells and antenna data on the abstracts' pins, is in progress (run
-R26, section "Release 1.3, in progress"). Its partition, commit `32a9db2`, is signed off by
-`signoff` and under the rules. Its top misses release 1.0's flat skew bar on the spare flops'
-clock, and its build was not one clean clone. Until release 1.3 is made, release 1.2 is the block
-to hand off.
+Release 1.2 is run R25: one `make signoff`, end to end, built both levels from a clean clone of
+commit `5a6a804`, and `signoff run` ended in SIGNOFF PASS at both levels, under the release bars
+too, with all three rules passed.
 
 **RTL freeze.** The RTL is frozen at the end of the first full pass (plan, section 13), with the
 outline of plan section 9.5: partition 1,372.80 x 922.32 um, top 4,187.52 x 2,093.76 um with the
-north-east quarter notched. R25 built the frozen RTL (partition checksum `5d718be7bcf2`).
+north-east quarter notched. R28 built the frozen RTL (partition checksum `5d718be7bcf2`).
 
 ## Targets and results
 
-Every figure below comes from run R25 (commit `5a6a804`) unless the table names another run; the
+Every figure below comes from run R28 (commit `7782e48`) unless the table names another run; the
 runs are recorded in [runs/](runs/README.rst). Setup is at the slow corner (1.08 V, 125 C) and hold
 at the worst corner, both from sign-off.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup | 8.695 ns, 0.26 ns uncertainty, 5% OCV | partition +1.158 ns, top +0.523 ns; flat over both levels +0.523 ns | R25 |
-| Hold at every corner, 0.05 ns uncertainty | 0 ns | partition +0.054 ns, top +0.070 ns; flat +0.054 ns | R25 |
-| Whole sweep, window copy to last map write | 264,500 cycles | 262,682 cycles | R25 (bench `+test=workload`) |
+| Core clock, setup | 8.695 ns, 0.26 ns uncertainty, 5% OCV | partition +1.208 ns, top +0.422 ns; flat over both levels +0.422 ns | R28 |
+| Hold at every corner, 0.05 ns uncertainty | 0 ns | partition +0.053 ns, top +0.071 ns; flat +0.053 ns | R28 |
+| Whole sweep, window copy to last map write | 264,500 cycles | 262,682 cycles | R28 (bench `+test=workload`) |
 | Reference latency, generator to lane operands | 5 cycles | 4 in each of the four partitions | `make pipeline-checks` |
 | Pointer update and bank select | one cycle | a loop of 1 cycle over 73,980 cycles (test alignment) | `make pipeline-checks` |
-| Partition utilization (cells over core less SRAMs), routed | 48 to 52% | 49.8% | R25 |
-| Outline (frozen goals) | partition 1,266,200 um2, top 8,767,700 um2 | 1,266,161 um2 and 8,767,662 um2 | R25 |
-| Plain channels between partitions | 25 um | 24.96 um | R25 |
-| Core insertion delay, flat | 5.1 ns | 2.224 ns | R25 |
-| Core skew, flat | 0.7 ns | 0.196 ns | R25 |
-| Static IR drop | partition 2.0%, top 1.0% | partition 0.111%, top 0.295% | R25 |
-| Reserved Metal4 tracks free of block metal | none on them | 0 shapes at both levels; 276 tracks clear per partition, 860 at the top | R25 |
-| Clock trunks on Metal4 and Metal5 only | none below | 0 shapes at both levels | R25 |
-| Padding beside flops and 4-input cells | all intact | 0 broken at both levels | R25 |
-| No TopMetal2 shape | none | 0 in both databases and GDS | R25 |
-| DRC and LVS | clean | pass at both levels | R25 |
-| Power on the workload | none set | partition 26.3 mW, top 125.2 mW with its four partitions | R25 |
-| Bench, coverage and mutants | signoff bars | pass at both levels | R25, CI |
+| Partition utilization (cells over core less SRAMs), routed | 48 to 52% | 51.1% with the spares, 50.0% without | R28 |
+| Outline (frozen goals) | partition 1,266,200 um2, top 8,767,700 um2 | 1,266,161 um2 and 8,767,662 um2 | R28 |
+| Plain channels between partitions | 25 um | 24.96 um | R28 |
+| Core insertion delay, flat | 5.1 ns | 2.171 ns | R28 |
+| Core skew, flat | 0.7 ns | 0.250 ns | R28 |
+| Static IR drop | partition 2.0%, top 1.0% | partition 0.111%, top 0.280% | R28 |
+| Reserved Metal4 tracks free of block metal | none on them | 0 shapes at both levels; 276 tracks clear per partition, 860 at the top | R28 |
+| Clock trunks on Metal4 and Metal5 only | none below | 0 shapes at both levels | R28 |
+| Padding beside flops and 4-input cells | all intact | 0 broken at both levels | R28 |
+| No TopMetal2 shape | none | 0 in both databases and GDS | R28 |
+| Spare cells (release 1.3) | about 2% of each level's cell area, a group within about 100 um | partition 52 groups, 2.105%, 93.95 um; top 59 groups, 3.531%, 98.30 um | R28 |
+| Antenna data on the abstracts' signal pins (release 1.3) | every pin, within 1% of the database | 137 and 188 pins, none missing or off | R28 |
+| DRC and LVS | clean | partition pass; top LVS pass, DRC running | R28 |
+| Power on the workload | none set | partition 27.3 mW, top 129.8 mW with its four partitions | R28 |
+| Bench, coverage and mutants | signoff bars | pass at both levels | R28, CI |
 
 The specification's estimates are 16,500 cells for a partition (plan section 9.1 sets the first
 synthesis beside it) and 13,000 for the top's own logic, about 79,000 in all; the locked limits
-hold twice each (33,000 and 26,000) as their ceilings. The table gives the counts of R25.
+hold twice each (33,000 and 26,000) as their ceilings. The table gives the counts of R28, with
+the spare cells given apart.
 
-| Level | Estimate | Synthesized | Placed and routed |
-|---|---|---|---|
-| `acq_part`, each | 16,500 | 29,719 | 34,838 |
-| `acq_top`, own logic | 13,000 | 12,080 | 16,747 |
-| block, four partitions and the top | about 79,000 | 130,956 | 156,099 |
+| Level | Estimate | Synthesized | Placed and routed | Of them spare cells |
+|---|---|---|---|---|
+| `acq_part`, each | 16,500 | 29,719 | 35,535 | 676 |
+| `acq_top`, own logic | 13,000 | 12,080 | 17,654 | 767 |
+| block, four partitions and the top | about 79,000 | 130,956 | 159,794 | 3,471 |
 
 The partition came out about 1.7 times its estimate at its first synthesis: the carrier rotator,
 the three-word window with its prefetch slots, the split lane accumulators and scan account for
-it (plan section 9.1). The routed counts include the clock tree, repair buffers, antenna diodes
-and tie cells, but no fill.
+it (plan section 9.1). The routed counts include the clock tree, repair buffers, antenna diodes,
+tie cells and spare cells, but no fill.
 
 ## Use
 
@@ -92,8 +93,8 @@ It runs the bench, coverage (90% of lines and branches) and mutants at both leve
 pipeline assertions, the partition flow through placement with its floorplan, scan and rule
 checks, the top's placement on the committed partition views, `signoff run --early` on each
 level, the clock pin phase check on the partition's tree stage, and the bad-input tests of the
-project's own checks. It passed in 1,070 s in a clean clone with an empty HOME at commit
-`9d3550a`, beside a sign-off run (the commit after it changes this page alone). Other targets:
+project's own checks. It passed in 1,280 s in a clean clone with an empty HOME at commit `7782e48`, beside the
+release run R28 (later commits change documents and run records alone). Other targets:
 
 | Target | What it does |
 |---|---|
@@ -137,8 +138,9 @@ same names with `acq_part` in build/handoff/acq_part.
 | spare cells for metal-only fixes | build/handoff/acq_top/acq_top.spares.tsv |
 | checksums | build/handoff/acq_top/acq_top.sha256 |
 
-The rules report of R25's routed databases, as `make rules-report` writes it, is
-[runs/r25_rules_report.txt](runs/r25_rules_report.txt); release 1.1's is
+The rules report of R28's routed databases, as `make rules-report` writes it, is
+[runs/r28_rules_report.txt](runs/r28_rules_report.txt); release 1.2's is
+[runs/r25_rules_report.txt](runs/r25_rules_report.txt), release 1.1's is
 [runs/r23_rules_report.txt](runs/r23_rules_report.txt) and release 1.0's is
 [runs/r21_rules_report.txt](runs/r21_rules_report.txt).
 
@@ -149,43 +151,42 @@ sign-off (only SIGNOFF PASS is signed off), OpenROAD and OpenROAD-flow-scripts (
 Yosys with read_slang, Verilator 5, Icarus Verilog 13, KLayout and the IHP SG13G2 kit in
 `$PDK_ROOT`. build/ holds every result and is rebuilt from the committed files.
 
-## Release 1.3, in progress
+## Release 1.3
 
-Release 1.3 adds spare cells at both levels for fixes in metal alone, and antenna areas on every
-signal pin of both abstracts. It is a base-layer change with the RTL frozen. The outline, supply
-straps, reserved tracks and padding are those of release 1.2, and the partition's pins stand at
-release 1.2's places. It is not yet made. Run R26
-([runs/r26_release.rst](runs/r26_release.rst)) built a clean clone of commit `32a9db2` and signed
-off its partition. The top's final stage stopped there on a clock trunk below Metal4. The repair
-landed as commit `d5f08c0`, and the same clone built the top's last stages from it.
+Release 1.3 is built from commit `7782e48` by run R28
+([runs/r28_release.rst](runs/r28_release.rst)), and is made once the top's sign-off run ends in
+SIGNOFF PASS and `make release-top` passes. It adds spare cells at both levels for fixes in metal
+alone, and antenna areas on every signal pin of both abstracts. It is a base-layer change with the
+RTL frozen: the outline, supply straps, reserved tracks and padding are those of release 1.2, and
+the partition's pins stand at release 1.2's places. A clean clone of that commit, with build/ a
+link to an empty folder, built both levels side by side at the Makefile's thread counts and ran
+every step of `make signoff`, the two levels' builds and sign-off runs side by side rather than one
+after the other. `make record-top`, `make handoff`, `make rules-report` and the own steps of `make
+signoff` followed, and `make record-part`, `make release` and the top's `signoff run` were running
+when this page was committed.
 
 - Spare cells (plan, section 14): groups of thirteen low-drive cells (a scan flop with reset, a
   clock gate, an inverter, a NAND2, a NOR2, an AOI21, an OAI21, a 2:1 mux, an XOR2 and a buffer,
   with three ties of their own) on a regular grid, placed and fixed before global placement. The
-  partition holds 52 groups (10,095 um2, 2.1% of its cell area, every row point within 94 um of
-  a group) and the top 59 (11,454 um2, 3.5%, every row point within 99 um).
+  partition holds 52 groups (676 cells, 10,095 um2, 2.1% of its cell area, every row point within
+  94 um of a group) and the top 59 (767 cells, 11,454 um2, 3.5%, every row point within 99 um).
   `make check-spares-part` and `make check-spares-top` judge each routed database, and the spare
   list of each level is a hand-off view.
+- Spare clocks: the partition's spare flops form a clock domain of their own; the top's hang on
+  the nearest ungated leaf within 150 um, and the 15 beyond it on a small domain whose leaves a
+  stage of their own aligns with the registers' median on global routes (`flow/top/spare_clock.tcl`).
 - Antenna data: `flow/common/abstract_antenna.tcl` writes `ANTENNAGATEAREA`, `ANTENNADIFFAREA`,
   `ANTENNAPARTIALMETALAREA` and `ANTENNAPARTIALCUTAREA` into each abstract from its routed
   database, and `make check-abstract-antenna-part` and `-top` hold every area within 1% of the
-  database's (137 partition pins, 188 top pins, both passed). With the partition's gate areas
-  seen, the top's antenna check still needs 4 of the 544 diodes beside partition pins. All 544
-  stay.
+  database's. With the partition's gate areas seen, the top's antenna check needs none of the
+  544 diodes beside partition pins in R28. All 544 stay.
 
-The table gives each level's state in R26.
+The table gives each level's state in R28.
 
 | Level | `signoff run` | `signoff run --release` | Rules report | State |
 |---|---|---|---|---|
-| `acq_part`, `32a9db2` | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 31 checks | rules 1, 2 and 3 pass | signed off by `signoff` and under the manufacturability rules |
-| `acq_top`, `d5f08c0` over `32a9db2`'s earlier stages | running when this page was committed: 27 passed, none failed, drc not ended | not yet run | rules 1, 2 and 3 pass | open: flat skew bar missed, and not one clean build |
-
-Against release 1.0's bars (run R21), the partition's insertion delay (1.567 ns) and skew
-(0.157 ns), the flat setup (+0.536 ns), the flat hold (+0.053 ns) and the flat insertion delay
-(2.175 ns) are met. The flat skew is not: 0.375 ns against 0.263 ns, from the top's spare flops
-on the spine under the notch, whose branch of the spare clock domain arrives 0.25 ns before the
-registers (R26 record, section 2.5). Release 1.3 therefore needs that fix and one clean build of
-a single commit.
+| `acq_part` | SIGNOFF PASS, 31 checks | running when this page was committed | rules 1, 2 and 3 pass | signed off by `signoff` and under the manufacturability rules |
+| `acq_top` | started at 08:22; 27 checks passed and none failed, drc running when this page was committed | not yet run | rules 1, 2 and 3 pass | open: waits on its sign-off run |
 
 ## Release 1.2
 
@@ -251,39 +252,40 @@ those of run R20, built from the same flow, byte for byte.
 
 ## Against earlier runs
 
-The table sets R25 beside R11 (partition) and R16 (top), the runs before the trunk work, R21,
-release 1.0, and R23, release 1.1.
+The table sets R28, release 1.3, beside R11 (partition) and R16 (top), the runs before the trunk
+work, R21, release 1.0, R23, release 1.1, and R25, release 1.2.
 
-| Figure | R11 / R16 | R21 | R23 | R25 |
-|---|---|---|---|---|
-| partition setup, hold | +1.173, +0.031 ns | +1.161, +0.036 ns | +1.157, +0.051 ns | +1.158, +0.054 ns |
-| top setup, hold | +0.288, +0.057 ns | +0.301, +0.056 ns | +0.216, +0.057 ns | +0.523, +0.070 ns |
-| flat setup, hold | +0.288, +0.031 ns | +0.301, +0.036 ns | +0.216, +0.051 ns | +0.523, +0.054 ns |
-| flat insertion, skew at slow | 2.328, 0.300 ns | 2.305, 0.263 ns | 2.322, 0.258 ns | 2.224, 0.196 ns |
-| partition insertion, skew at slow | 1.603, 0.152 ns | 1.616, 0.162 ns | 1.643, 0.154 ns | 1.596, 0.142 ns |
-| rule 2, partition | 113 shapes, 295.54 um | 10 shapes, 51.44 um | 0 shapes | 0 shapes |
-| rule 2, top | 96 shapes, 1,230.33 um | 32 shapes, 98.47 um | 0 shapes | 0 shapes |
-| power, partition and top | 26.3, 125.4 mW | 26.3, 125.3 mW | 26.3, 125.4 mW | 26.3, 125.2 mW |
+| Figure | R11 / R16 | R21 | R23 | R25 | R28 |
+|---|---|---|---|---|---|
+| partition setup, hold | +1.173, +0.031 ns | +1.161, +0.036 ns | +1.157, +0.051 ns | +1.158, +0.054 ns | +1.208, +0.053 ns |
+| top setup, hold | +0.288, +0.057 ns | +0.301, +0.056 ns | +0.216, +0.057 ns | +0.523, +0.070 ns | +0.422, +0.071 ns |
+| flat setup, hold | +0.288, +0.031 ns | +0.301, +0.036 ns | +0.216, +0.051 ns | +0.523, +0.054 ns | +0.422, +0.053 ns |
+| flat insertion, skew at slow | 2.328, 0.300 ns | 2.305, 0.263 ns | 2.322, 0.258 ns | 2.224, 0.196 ns | 2.171, 0.250 ns |
+| partition insertion, skew at slow | 1.603, 0.152 ns | 1.616, 0.162 ns | 1.643, 0.154 ns | 1.596, 0.142 ns | 1.567, 0.157 ns |
+| rule 2, partition | 113 shapes, 295.54 um | 10 shapes, 51.44 um | 0 shapes | 0 shapes | 0 shapes |
+| rule 2, top | 96 shapes, 1,230.33 um | 32 shapes, 98.47 um | 0 shapes | 0 shapes | 0 shapes |
+| power, partition and top | 26.3, 125.4 mW | 26.3, 125.3 mW | 26.3, 125.4 mW | 26.3, 125.2 mW | 27.3, 129.8 mW |
 
-R25 passes all three rules at both levels. Its hold slack and its clock figures are at or better
-than R21's and R23's at both levels and flat, and so is its setup slack at the top and flat. The
-partition's setup slack, +1.158 ns, lies 3 ps below R21's and 1 ps above R23's; its worst path is
-a window bank's read into its capture register at both runs.
+R28 meets every timing and clock bar of release 1.3 against R21, at both levels and flat. Against
+R25, the top's and the flat setup fell by 101 ps on one register-bridge path whose data nets the
+repair built anew, the flat skew rose by 54 ps on an early register of `u_reference`'s
+configuration clock, the partition's setup rose by 50 ps and its insertion delay fell by 29 ps,
+and power rose with the spare cells (R28 record, section 9, and R26 record, section 10). The
+partition's setup and insertion moves and the flat skew's move are not traced to their causes
+against R25, whose databases were not kept.
 
 ## Open items
 
 [signoff/pending](signoff/pending) holds no row: no check misses. The open items are these.
 
-- Release 1.3's top: the flat skew is 0.375 ns against release 1.0's 0.263 ns, since the top's
-  spare clock domain is balanced by its mean while its branch under the notch arrives 0.25 ns
-  early (run R26, section 2.5). Its spare leaves need aligning by their own arrivals, and release
-  1.3 then needs one clean build of a single commit.
-- 540 of the 544 diodes beside partition pins are no longer needed by the top's antenna check
-  and stay in the layout (run R26, section 6.2).
-- The committed views/acq_part are release 1.3's partition, with spare cells and antenna data,
-  while release 1.2's hand-off holds release 1.2's partition. Release 1.2 is rebuilt from its
-  own commit, `5a6a804`.
+- Release 1.3's top has no `signoff run` verdict yet: its run was in drc when this page was
+  committed, and `make release-top` waits on it.
+- None of the 544 diodes beside partition pins is needed by the top's antenna check in R28, which
+  now sees the partition's gate areas. All 544 stay in the layout, since taking them out needs a
+  new build and sign-off of the top (R28 record, section 5).
+- The top's spare clock leaves are aligned on the estimate from global routes, and only
+  `make check-clock-flat` judges them after routing (R28 record, section 10).
 - Surviving mutants are listed in [tb/survivors.rst](tb/survivors.rst).
-- The integration document's open items: the chip's share of the static IR drop, the split of
-  the clock uncertainty, and the abstracts' missing antenna data
-  ([doc/integration.rst](doc/integration.rst), section 10).
+- The integration document's open items: the chip's share of the static IR drop and the split
+  of the clock uncertainty ([doc/integration.rst](doc/integration.rst), section 10). Its third,
+  the abstracts' antenna data, is closed by release 1.3.
