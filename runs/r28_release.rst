@@ -29,7 +29,7 @@ this order.
 6. Beside it, every own step of ``SIGNOFF_STEPS``, ``make handoff``, ``make rules-report``,
    ``make partition-diodes``, ``make record-part`` and ``make release-part`` followed in that
    order.
-7. ``make release-top`` ran once the top's sign-off run had ended.
+7. ``make release-top`` runs once the top's sign-off run has ended.
 
 These are the steps of ``make signoff``, ``make record-part``, ``make record-top``,
 ``make release``, ``make handoff`` and ``make rules-report``, run by a driver script side by side
