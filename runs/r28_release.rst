@@ -332,7 +332,7 @@ the top, which this run does not make.
 Its static IR drop read 0.098% on VDD and 0.111% on VSS, DRC found no marker (3,727 s, the kit's
 extra rules included, beside the top's build), and LVS passed.
 
-``make signoff-top`` started at 08:22. When this record was committed it had passed every check but drc, among them ``structure``, ``equiv``, ``electrical``, ``slack``, ``clocks``, ``antenna``, ``power``, ``ir``, ``lvs`` and ``mutants``, and its drc was in the last of the kit's extra decks (``extra4.drc``), 2 h 43 min after it started. The top has no verdict of its own sign-off run in this record.
+``make signoff-top`` started at 08:22. When this record was committed it had passed 27 checks and failed none, among them ``structure``, ``equiv``, ``electrical``, ``slack``, ``clocks``, ``antenna``, ``power``, ``ir``, ``lvs`` and ``mutants``, and its drc was in the last of the kit's extra decks (``extra4.drc``), 2 h 43 min after it started, with ``levels``, ``goals``, ``faults`` and ``record`` to follow. The top has no verdict of its own sign-off run in this record.
 
 7. Record and release
 =====================

@@ -27,7 +27,7 @@ SIGNOFF PASS (31 checks) and passes all three rules. The top passes all three ru
 check and every release bar of timing and clock against release 1.0 (run R21), and its record run
 passed 29 checks with drc left out. Its `signoff run --release` ends in SIGNOFF PASS (31 checks,
 DRC without the kit's extra rules and LVS included). Its `signoff run` started at 08:22 by the
-machine's clock and, when this page was committed, had passed every check but drc and was in the
+machine's clock and, when this page was committed, had passed 27 checks, failed none and was in the
 last of the kit's extra DRC decks, so release 1.3 is not yet made. Until it is, release 1.2 is the
 block to hand off.
 
@@ -189,7 +189,7 @@ The table gives each level's state in R28.
 | Level | `signoff run` | `signoff run --release` | Rules report | State |
 |---|---|---|---|---|
 | `acq_part` | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 31 checks | rules 1, 2 and 3 pass | signed off by `signoff` and under the manufacturability rules |
-| `acq_top` | started at 08:22; 29 checks passed and none failed, the last extra DRC deck running when this page was committed | SIGNOFF PASS, 31 checks | rules 1, 2 and 3 pass | open: waits on the extra DRC deck of its sign-off run |
+| `acq_top` | started at 08:22; 27 checks passed and none failed, the last extra DRC deck running when this page was committed | SIGNOFF PASS, 31 checks | rules 1, 2 and 3 pass | open: waits on the extra DRC deck of its sign-off run |
 
 ## Release 1.2
 
