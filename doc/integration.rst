@@ -11,14 +11,14 @@ registers are specified in ``doc/plan.rst`` and ``doc/interface.rst``. Both leve
 judged in run R28, the run of release 1.3, in which a clean clone of commit ``7782e48`` built both
 levels and ran every step of ``make signoff``. The partition's ``signoff run`` gave SIGNOFF PASS
 with 31 checks, and both levels passed the release bars (``make release``) with 31 checks each. The
-top's own ``signoff run`` had passed 27 checks and failed none, and was in the last of the kit's
-extra DRC decks, when this page was written. Every check of the project passed, the three rules of
-the rules report among them. Releases 1.1 to 1.3 changed the block's inside only: release 1.3 added
-spare cells and the abstracts' antenna data, and the outline, pins, supply straps, reserved tracks
-and padding are those of release 1.0 (run R21). A figure below that names R28 was read on R28's
-databases or views. A figure that names R21 was read on release 1.0's and was not read again, since
-it rests on the outline, pins, straps or floorplan that the later releases left as they were. The
-runs are recorded in ``runs/``.
+top's own ``signoff run`` passed 30 checks and failed drc, whose extra deck had not finished after
+180 minutes. Every check of the project passed, the three rules of the rules report among them.
+Releases 1.1 to 1.3 changed the block's inside only: release 1.3 added spare cells and the
+abstracts' antenna data, and the outline, pins, supply straps, reserved tracks and padding are
+those of release 1.0 (run R21). A figure below that names R28 was read on R28's databases or views.
+A figure that names R21 was read on release 1.0's and was not read again, since it rests on the
+outline, pins, straps or floorplan that the later releases left as they were. The runs are recorded
+in ``runs/``.
 
 ``make handoff`` writes the views of each level into ``build/handoff/acq_top`` and
 ``build/handoff/acq_part``. The table lists them. The views there were written from R28's

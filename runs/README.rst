@@ -395,7 +395,7 @@ on the spare clock buffers of its repair rounds, and R28 is the clean build of r
      - `R28 <r28_release.rst>`_
    * - R28
      - acq_top
-     - release 1.3 ``7782e48``, release bars passed, sign-off in drc, rules passed
+     - release 1.3 ``7782e48``, release bars passed, SIGNOFF FAIL on a drc time-out, rules passed
      - +0.422
      - 0
      - +0.071

@@ -332,7 +332,11 @@ the top, which this run does not make.
 Its static IR drop read 0.098% on VDD and 0.111% on VSS, DRC found no marker (3,727 s, the kit's
 extra rules included, beside the top's build), and LVS passed.
 
-``make signoff-top`` started at 08:22. When this record was committed it had passed 27 checks and failed none, among them ``structure``, ``equiv``, ``electrical``, ``slack``, ``clocks``, ``antenna``, ``power``, ``ir``, ``lvs`` and ``mutants``, and its drc was in the last of the kit's extra decks (``extra4.drc``), 2 h 43 min after it started, with ``levels``, ``goals``, ``faults`` and ``record`` to follow. The top has no verdict of its own sign-off run in this record.
+``make signoff-top`` ended as follows::
+
+    SIGNOFF FAIL acq_top (not signed off): 30 passed; failed: drc; not applicable: frozen, rebuilt, faults
+
+Every check but drc passed, ``record`` among them against the record of section 7. drc failed on a time-out, not on a marker: two of its three items passed, and the kit's extra deck ``extra4.drc`` had not finished after 180 minutes (11,633 s for the check in all, ``patience = 3``). It ran single-threaded beside the record, release and own-check runs of this section and the next, and beside CI. The top's drc under the release bars, without the extra rules, passed (section 7).
 
 7. Record and release
 =====================

@@ -26,10 +26,10 @@ commit `7782e48` built both levels and ran every step of `make signoff`. The par
 SIGNOFF PASS (31 checks) and passes all three rules. The top passes all three rules, every own
 check and every release bar of timing and clock against release 1.0 (run R21), and its record run
 passed 29 checks with drc left out. Its `signoff run --release` ends in SIGNOFF PASS (31 checks,
-DRC without the kit's extra rules and LVS included). Its `signoff run` started at 08:22 by the
-machine's clock and, when this page was committed, had passed 27 checks, failed none and was in the
-last of the kit's extra DRC decks, so release 1.3 is not yet made. Until it is, release 1.2 is the
-block to hand off.
+DRC without the kit's extra rules and LVS included). Its own `signoff run` ends in SIGNOFF FAIL: 30
+checks passed, and drc failed because the kit's extra deck `extra4.drc` had not finished after 180
+minutes (patience 3), beside other runs on the machine. No DRC marker was reported. Release 1.3 is
+therefore not made, and release 1.2 stays the block to hand off.
 
 Release 1.2 is run R25: one `make signoff`, end to end, built both levels from a clean clone of
 commit `5a6a804`, and `signoff run` ended in SIGNOFF PASS at both levels, under the release bars
@@ -64,7 +64,7 @@ at the worst corner, both from sign-off.
 | No TopMetal2 shape | none | 0 in both databases and GDS | R28 |
 | Spare cells (release 1.3) | about 2% of each level's cell area, a group within about 100 um | partition 52 groups, 2.105%, 93.95 um; top 59 groups, 3.531%, 98.30 um | R28 |
 | Antenna data on the abstracts' signal pins (release 1.3) | every pin, within 1% of the database | 137 and 188 pins, none missing or off | R28 |
-| DRC and LVS | clean | pass at both levels under the release bars; the top's extra DRC deck running | R28 |
+| DRC and LVS | clean | pass at both levels under the release bars; the top's extra DRC deck timed out in its own sign-off run | R28 |
 | Power on the workload | none set | partition 27.3 mW, top 129.8 mW with its four partitions | R28 |
 | Bench, coverage and mutants | signoff bars | pass at both levels | R28, CI |
 
@@ -156,17 +156,15 @@ Yosys with read_slang, Verilator 5, Icarus Verilog 13, KLayout and the IHP SG13G
 ## Release 1.3
 
 Release 1.3 is built from commit `7782e48` by run R28
-([runs/r28_release.rst](runs/r28_release.rst)), and is made once the top's own sign-off run ends in
-SIGNOFF PASS. It adds spare cells at both levels for fixes in metal alone, and antenna areas on
-every signal pin of both abstracts. It is a base-layer change with the RTL frozen: the outline,
+([runs/r28_release.rst](runs/r28_release.rst)), and is not made: the top's own sign-off run failed
+drc on a time-out. It adds spare cells at both levels for fixes in metal alone, and antenna areas
+on every signal pin of both abstracts. It is a base-layer change with the RTL frozen: the outline,
 supply straps, reserved tracks and padding are those of release 1.2, and the partition's pins stand
 at release 1.2's places. A clean clone of that commit, with build/ a link to an empty folder, built
 both levels side by side at the Makefile's thread counts and ran every step of `make signoff`, the
 two levels' builds and sign-off runs side by side rather than one after the other. `make
 record-part` and `make record-top` wrote runs/signoff.csv from its databases, `make release` ran
-`signoff run --release` on both levels, and `make handoff` and `make rules-report` followed. The
-top's `signoff run` was still in the last of the kit's extra DRC decks when this page was
-committed.
+`signoff run --release` on both levels, and `make handoff` and `make rules-report` followed.
 
 - Spare cells (plan, section 14): groups of thirteen low-drive cells (a scan flop with reset, a
   clock gate, an inverter, a NAND2, a NOR2, an AOI21, an OAI21, a 2:1 mux, an XOR2 and a buffer,
@@ -189,7 +187,7 @@ The table gives each level's state in R28.
 | Level | `signoff run` | `signoff run --release` | Rules report | State |
 |---|---|---|---|---|
 | `acq_part` | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 31 checks | rules 1, 2 and 3 pass | signed off by `signoff` and under the manufacturability rules |
-| `acq_top` | started at 08:22; 27 checks passed and none failed, the last extra DRC deck running when this page was committed | SIGNOFF PASS, 31 checks | rules 1, 2 and 3 pass | open: waits on the extra DRC deck of its sign-off run |
+| `acq_top` | SIGNOFF FAIL, 30 passed, drc failed: the kit's extra deck `extra4.drc` had not finished after 180 minutes | SIGNOFF PASS, 31 checks | rules 1, 2 and 3 pass | open: its own sign-off run needs drc to finish |
 
 ## Release 1.2
 
@@ -281,8 +279,9 @@ against R25, whose databases were not kept.
 
 [signoff/pending](signoff/pending) holds no row: no check misses. The open items are these.
 
-- The top's `signoff run` of R28 was in the last of the kit's extra DRC decks when this page was
-  committed, so the top has no verdict of its own sign-off run yet.
+- The top's own `signoff run` of R28 failed drc on a time-out: the kit's extra deck `extra4.drc`
+  had not finished after 180 minutes (patience 3). It needs a run with more patience or a quieter
+  machine before release 1.3 can be made.
 - None of the 544 diodes beside partition pins is needed by the top's antenna check in R28, which
   now sees the partition's gate areas. All 544 stay in the layout, since taking them out needs a
   new build and sign-off of the top (R28 record, section 5).
