@@ -6,6 +6,11 @@
 include = "signoff/acq_top.limits.toml"
 design  = "design.json"
 
+# The kit's latch-up deck runs flat on one thread. It took about two hours at
+# the top on a quiet machine (R25) and ran past three hours beside other runs
+# (R28), so every time-out is five times the tool's default.
+patience = 5
+
 [files]
 synth = "build/top/synth.v"
 odb   = "build/top/6_final.odb"
