@@ -397,6 +397,13 @@ partition-diodes: build/top/6_final.odb
 	  > build/top/logs/partition_diodes.log 2>&1 || { tail -n 20 build/top/logs/partition_diodes.log; exit 1; }
 	cat build/top/reports/partition_diodes.rpt
 
+# The kit's antenna deck on the top's GDS, partitions and SRAMs included,
+# without credit for a diffusion that only a higher metal joins; a figure,
+# no verdict. About half an hour on four threads.
+.PHONY: antenna-strict
+antenna-strict: build/top/6_final.gds
+	ANTENNA_THREADS=4 scripts/diagnostics/antenna_strict.sh build/top/6_final.gds acq_top build/top/antenna_strict
+
 # ------------------------------------------------------------------------------
 # Sign-off: both levels to GDS, the command, then the own checks
 # ------------------------------------------------------------------------------
