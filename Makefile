@@ -399,11 +399,12 @@ partition-diodes: build/top/6_final.odb
 
 # The kit's antenna deck on the top's GDS, partitions and SRAMs included,
 # without credit for a diffusion that only a higher metal joins, and the
-# partition's output pins whose own route climbs above the pin's layer;
+# output pins of each level whose own route climbs above the pin's layer;
 # figures, no verdict. About half an hour on four threads.
 .PHONY: antenna-strict
-antenna-strict: build/top/6_final.gds build/part/6_final.def
+antenna-strict: build/top/6_final.gds build/part/6_final.def build/top/6_final.def
 	python3 scripts/diagnostics/output_pin_layers.py build/part/6_final.def
+	python3 scripts/diagnostics/output_pin_layers.py build/top/6_final.def
 	ANTENNA_THREADS=4 scripts/diagnostics/antenna_strict.sh build/top/6_final.gds acq_top build/top/antenna_strict
 
 # ------------------------------------------------------------------------------

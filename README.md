@@ -116,7 +116,7 @@ release run R28 (later commits change documents and run records alone). Other ta
 | `make check-spares-part`, `make check-spares-top` | the spare groups of a routed level: mix, area share, reach, ties, clocks and fixed places |
 | `make check-abstract-antenna-part`, `-top`, `-test` | each abstract's antenna areas against its routed database, and the check on damaged copies |
 | `make partition-diodes` | how many diodes beside the partition pins the routed top's antenna check still needs |
-| `make antenna-strict` | the kit's antenna deck on the top's GDS without credit for a driver that only a higher metal joins, and the partition's output pins routed above their layer; figures, no verdict |
+| `make antenna-strict` | the kit's antenna deck on the top's GDS without credit for a driver that only a higher metal joins, and each level's output pins routed above their layer; figures, no verdict |
 
 Every stage reruns when, and only when, the content of one of its inputs changes: its scripts and
 every project file they name, the configuration, constraints, RTL, the partition views the top
