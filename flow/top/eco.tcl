@@ -103,6 +103,10 @@ lassign [legalise_edit $before] changed nets
 estimate_parasitics -placement
 global_route -start_incremental
 repair_design -slew_margin 60 -cap_margin 40
+
+# Diodes for gates that a new buffer put behind a partition output
+source flow/top/partition_diodes.tcl
+set partition_diodes_added [partition_diodes missing]
 lassign [legalise_edit $before] changed nets
 
 # ------------------------------------------------------------------------------
@@ -124,6 +128,7 @@ write_db $top_build/$result.odb
 set report [open $top_build/reports/$to.rpt w]
 puts $report "before               $before_slack (extracted, scan free)"
 puts $report "after repair         $repaired_slack (estimated for changed nets)"
+puts $report "partition diodes     $partition_diodes_added added"
 puts $report "changed cells        [llength [lsort -unique $changed]]"
 puts $report "nets routed again    [llength [lsort -unique $nets]]"
 puts $report "antenna rounds       $antenna_rounds"

@@ -14,42 +14,8 @@ file mkdir $top_build/reports
 # ------------------------------------------------------------------------------
 # Diodes at the partition edges
 # ------------------------------------------------------------------------------
-# The partition's abstract carries no antenna values, so a top net that ends
-# on a partition input, or starts at a partition output, would pass
-# check_antennas while breaking the rule in the merged GDS. Each such net
-# gets a diode beside the partition pin, and a net from a partition output
-# gets one beside each gate input that it drives.
-set diode_master [$db findMaster sg13g2_antennanp]
-set diodes 0
-proc add_diode {net x y} {
-    global block diode_master diodes
-    set diode [odb::dbInst_create $block $diode_master antenna_partition_$diodes]
-    $diode setLocation $x $y
-    $diode setPlacementStatus PLACED
-    [$diode findITerm A] connect $net
-    incr diodes
-}
-
-set row_step [expr {round(3.78 * $dbu)}]
-foreach part [$block getInsts] {
-    if {[[$part getMaster] getName] ne "acq_part"} continue
-    set box [$part getBBox]
-    foreach iterm [$part getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-        lassign [$iterm getAvgXY] found x y
-        set outward [expr {$y > ([$box yMin] + [$box yMax]) / 2 ? $row_step : -2 * $row_step}]
-        if {[$iterm isInputSignal]} {
-            add_diode $net $x [expr {$y + $outward}]
-            continue
-        }
-        foreach load [$net getITerms] {
-            if {[$load getInst] eq $part || ![$load isInputSignal]} continue
-            lassign [$load getAvgXY] found load_x load_y
-            add_diode $net $load_x $load_y
-        }
-    }
-}
+source flow/top/partition_diodes.tcl
+set diodes [partition_diodes all]
 puts "partition diodes: $diodes"
 
 source flow/rules/padding.tcl

@@ -40,6 +40,12 @@ foreach inst [$block getInsts] {
 if {[dict size $diodes] == 0} {
   error "partition_diodes: no antenna_partition_* diode in $::env(DIODES_DB)"
 }
+# Places beside partition pins and the gates behind partition outputs that
+# their net holds no diode for, which check_antennas does not see
+# (flow/top/partition_diodes.tcl)
+source flow/top/partition_diodes.tcl
+set missing_places [partition_diode_places missing]
+
 dict for {name net} $diodes {
   odb::dbInst_destroy [$block findInst $name]
 }
@@ -70,8 +76,12 @@ puts $file "antenna nets as routed             $routed_nets"
 puts $file "partition diodes                   [dict size $diodes]"
 puts $file "antenna nets without them          $bare_nets"
 puts $file "partition diodes on those nets     $needed"
+puts $file "partition diode places missing     [llength $missing_places]"
+foreach place $missing_places {
+  puts $file "  [[lindex $place 0] getName]"
+}
 foreach net [lsort $failing] {
   puts $file "  $net"
 }
 close $file
-puts "partition_diodes: [dict size $diodes] diodes, $bare_nets nets break the rule without them, $needed diodes still needed"
+puts "partition_diodes: [dict size $diodes] diodes, $bare_nets nets break the rule without them, $needed diodes still needed, [llength $missing_places] places missing"
