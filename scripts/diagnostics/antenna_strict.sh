@@ -10,9 +10,10 @@
 # The deck is derived at run time from the kit's own and is not kept.
 set -euo pipefail
 
-gds=$1
+# KLayout takes a relative report path from the GDS's folder
+gds=$(realpath -m "$1")
 top=$2
-out=$3
+out=$(realpath -m "$3")
 threads=${ANTENNA_THREADS:-4}
 decks=$PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 for file in "$gds" "$decks/antenna.drc"; do
@@ -32,4 +33,10 @@ done
 
 klayout -b -r "$out/antenna_strict.drc" -rd input="$gds" -rd topcell="$top" \
   -rd report="$out/antenna_strict.lyrdb" -rd threads="$threads" > "$out/antenna_strict.log" 2>&1
+# KLayout exits cleanly after a failed report write
+if grep -q '^ERROR' "$out/antenna_strict.log" || [ ! -s "$out/antenna_strict.lyrdb" ]; then
+  grep '^ERROR' "$out/antenna_strict.log"
+  echo "antenna_strict: the deck did not write its report"
+  exit 1
+fi
 python3 "$(dirname "$0")/antenna_strict.py" "$out/antenna_strict.lyrdb" | tee "$out/antenna_strict.rpt"
