@@ -229,6 +229,13 @@ diode after global and after detailed routing, 636 diodes in all at the top with
 R28's sign-off found no antenna violation at either level. No diode is added at the block's own
 pins for the chip's wire.
 
+A declared diffusion area does not say at which metal the diffusion joins the pin. A driver's
+own route climbs above its output pin's layer on 29 of the top's 96 outputs in R28, and on 19 of
+the partition's 20 (``make antenna-strict``). While the chip's lower metal is etched, a gate
+behind such a pin sees no diffusion, yet a check that credits the declared area at every layer
+passes its net. The chip's side should set a diode beside each gate that one of the block's
+outputs drives, as the top does for the partitions' outputs.
+
 2.4 Layers and areas left to the chip
 -------------------------------------
 
@@ -1045,3 +1052,11 @@ The table gives every open item that touches integration, with its figure.
        partial wire areas, held within 1% of the routed database by the project's check (R28,
        section 2.3)
      - closed in release 1.3
+   * - 4
+     - A gate inside the block behind a partition output that only a higher metal joins to its
+       driver
+     - ``wire4507`` on ``u_part2``'s ``scan_out[0]``, antenna ratio 257.6 against 200 when the
+       driver's diffusion is credited only where it has joined (R28, ``make antenna-strict``).
+       ``signoff``'s antenna check and the kit's deck as shipped pass it (section 2.3)
+     - open: commit ``2857cf5`` sets that diode, and run R29 read no top gate over 200 with it.
+       It enters no release before a clean build and sign-off of the top

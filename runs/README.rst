@@ -16,7 +16,8 @@ and R21 did so again for release 1.0. R22 holds the trials of the fourth attempt
 R23 is the clean build of release 1.1. R24 holds the trials on release 1.1's timing misses, and
 R25 is the clean build of release 1.2. R26 holds the spare-cell trials and the first clean build
 of release 1.3, whose top was finished on a later commit. R27 is a clean build whose top stopped
-on the spare clock buffers of its repair rounds, and R28 is the clean build of release 1.3.
+on the spare clock buffers of its repair rounds, and R28 is the clean build of release 1.3. R29
+tries the partition diodes of the repair rounds on R28's databases.
 
 .. list-table::
    :header-rows: 1
@@ -403,6 +404,16 @@ on the spare clock buffers of its repair rounds, and R28 is the clean build of r
      - 0
      - \-
      - `R28 <r28_release.rst>`_
+   * - R29
+     - acq_top
+     - development run of ``2857cf5`` from R28's global route, not signed off, rules passed
+     - +0.449
+     - 0
+     - +0.071
+     - 0
+     - 0
+     - \-
+     - `R29 <r29_partition_diodes.rst>`_
 
 2. Figures that are not runs
 ============================

@@ -321,6 +321,51 @@ the partition pins in R28, where it needed 4 on two nets in R26. All 544 stay in
 taking them out changes the top's placement and routing and needs a new build and sign-off of
 the top, which this run does not make.
 
+``make antenna-strict`` ran the kit's antenna deck on the top's GDS, the four partitions and the
+SRAMs included, with one change made at run time: a diffusion counts for a gate only at the
+layers where it already joins the gate's net, not where only a higher metal joins them. It took
+27 minutes on four threads. The table gives every gate that it read over the deck's ratio of 200.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Net
+     - Ratio
+     - Layer first over
+   * - ``wire4507``, input A, in the top (2,372.22, 930.48)
+     - ``u_part2/scan_out[0]`` to ``wire4507``
+     - 257.6
+     - Metal3
+   * - inside ``u_window/u_even_bank/u_macro`` of each partition (596.46, 187.25)
+     - an SRAM pin's net
+     - 209.1
+     - Metal4
+   * - inside ``u_window/u_odd_bank/u_macro`` of each partition (1,011.46, 187.25)
+     - an SRAM pin's net
+     - 206.9
+     - Metal4
+   * - inside ``u_window/u_odd_bank/u_macro`` of each partition (1,056.42, 187.25)
+     - an SRAM pin's net
+     - 200.6
+     - Metal3
+
+``signoff``'s antenna check and the kit's deck as shipped pass all four. The three SRAM gates lie
+within 5% of the limit, where this stricter reading is taken to stand. ``wire4507`` does not.
+
+``wire4507`` is a buffer that the second repair round put between ``u_part2``'s ``scan_out[0]``
+and the gate that the global route stage had set a diode beside. The diode stayed with that gate,
+behind the buffer, and the partition's driver reaches its Metal2 pin only through Metal4, so the
+top's Metal3 wire to ``wire4507`` sees no diffusion while it is etched. The same happened to
+``wire4488`` and ``wire4490`` on the ``scan_out[1]`` nets of ``u_part1`` and ``u_part0`` in the
+first round, whose ratios stay under 200. ``make partition-diodes`` now also lists the nets that
+hold fewer partition diodes than their places, and names these three. The partition's own route
+climbs above the pin's Metal2 on 19 of its 20 outputs, and the top's on 29 of its 96.
+
+The repair rounds do not yet set a diode for a gate that a new buffer puts behind a partition
+output. R28 stays as built. Commit ``2857cf5`` adds that diode, and run R29 tried it on R28's
+databases (R29 record).
+
 6. Sign-off
 ===========
 
@@ -336,7 +381,25 @@ extra rules included, beside the top's build), and LVS passed.
 
     SIGNOFF FAIL acq_top (not signed off): 30 passed; failed: drc; not applicable: frozen, rebuilt, faults
 
-Every check but drc passed, ``record`` among them against the record of section 7. drc failed on a time-out, not on a marker: two of its three items passed, and the kit's extra deck ``extra4.drc`` had not finished after 180 minutes (11,633 s for the check in all, ``patience = 3``). It ran single-threaded beside the record, release and own-check runs of this section and the next, and beside CI. The top's drc under the release bars, without the extra rules, passed (section 7).
+Every check but drc passed, ``record`` among them against the record of section 7. drc failed
+on a time-out, not on a marker: two of its three items passed, and the kit's extra deck
+``extra4.drc`` had not finished after 180 minutes (11,633 s for the check in all, ``patience =
+3``). It ran single-threaded beside the record, release and own-check runs of this section and
+the next, and beside CI. The top's drc under the release bars, without the extra rules, passed
+(section 7).
+
+``make signoff-top`` ran again in the same clone from 11:59 to 15:12, with no other run on the
+machine until 12:50. It ended the same way, on the same deck, after 11,541 s in drc::
+
+    SIGNOFF FAIL acq_top (not signed off): 30 passed; failed: drc; not applicable: frozen, rebuilt, faults
+
+``extra4.drc``, the kit's latch-up rules, runs flat on one thread and needs more than 180 minutes
+on this top, whatever the load. ``extra0.drc`` took 134 minutes in both runs. Commit ``edc6b21``
+sets ``patience = 5`` in ``signoff/acq_top.toml``, which gives each tool five times its default
+time. Nothing that the build reads differs between ``7782e48`` and ``edc6b21``: the commits
+between them change documents, the record rows of section 7 and that setting. From 12:50, a
+clone of ``edc6b21`` ran ``make signoff-top`` on R28's databases, with its own ``build/signoff``
+folder.
 
 7. Record and release
 =====================

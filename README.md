@@ -286,6 +286,16 @@ against R25, whose databases were not kept.
 - None of the 544 diodes beside partition pins is needed by the top's antenna check in R28, which
   now sees the partition's gate areas. All 544 stay in the layout, since taking them out needs a
   new build and sign-off of the top (R28 record, section 5).
+- The kit's antenna deck, with a driver's diffusion credited only at the layers where it has
+  joined the gate's net (`make antenna-strict`), reads 257.6 against 200 on one gate of R28's top,
+  `wire4507`. The second repair round put that buffer behind `u_part2`'s `scan_out[0]`, whose
+  driver reaches its Metal2 pin only through Metal4, and left the net's diode behind it.
+  `signoff`'s antenna check and the kit's deck as shipped pass it. Three gates inside each
+  partition's SRAMs read 200.6 to 209.1 (R28 record, section 5). Commit `2857cf5` makes each
+  repair round set a diode beside such a gate. Run R29 tried it on R28's databases: three diodes,
+  no top gate over 200, flat setup +0.449 ns and hold +0.053 ns, but no sign-off run
+  ([runs/r29_partition_diodes.rst](runs/r29_partition_diodes.rst)). It needs a clean build and
+  sign-off of the top before a release takes it.
 - The top's spare clock leaves are aligned on the estimate from global routes, and only
   `make check-clock-flat` judges them after routing (R28 record, section 10).
 - Surviving mutants are listed in [tb/survivors.rst](tb/survivors.rst).
