@@ -26,10 +26,11 @@ commit `7782e48` built both levels and ran every step of `make signoff`. The par
 SIGNOFF PASS (31 checks) and passes all three rules. The top passes all three rules, every own
 check and every release bar of timing and clock against release 1.0 (run R21), and its record run
 passed 29 checks with drc left out. Its `signoff run --release` ends in SIGNOFF PASS (31 checks,
-DRC without the kit's extra rules and LVS included). Its own `signoff run` ends in SIGNOFF FAIL: 30
-checks passed, and drc failed because the kit's extra deck `extra4.drc` had not finished after 180
-minutes (patience 3), beside other runs on the machine. No DRC marker was reported. Release 1.3 is
-therefore not made, and release 1.2 stays the block to hand off.
+DRC without the kit's extra rules and LVS included). Its own `signoff run` ended twice in SIGNOFF
+FAIL: 30 checks passed, and drc failed because the kit's latch-up deck `extra4.drc` had not
+finished after 180 minutes (patience 3), once beside other runs and once alone on the machine. No
+DRC marker was reported. Release 1.3 is therefore not made, and release 1.2 stays the block to
+hand off.
 
 Release 1.2 is run R25: one `make signoff`, end to end, built both levels from a clean clone of
 commit `5a6a804`, and `signoff run` ended in SIGNOFF PASS at both levels, under the release bars
@@ -282,9 +283,10 @@ against R25, whose databases were not kept.
 
 [signoff/pending](signoff/pending) holds no row: no check misses. The open items are these.
 
-- The top's own `signoff run` of R28 failed drc on a time-out: the kit's extra deck `extra4.drc`
-  had not finished after 180 minutes (patience 3). It needs a run with more patience or a quieter
-  machine before release 1.3 can be made.
+- The top's own `signoff run` of R28 failed drc on a time-out twice: the kit's latch-up deck
+  `extra4.drc`, which runs flat on one thread, had not finished after 180 minutes (patience 3),
+  beside other runs and alone. A run at commit `edc6b21`, with `patience = 5`, had not ended when
+  this was written. Release 1.3 is not made until it passes.
 - None of the 544 diodes beside partition pins is needed by the top's antenna check in R28, which
   now sees the partition's gate areas. All 544 stay in the layout, since taking them out needs a
   new build and sign-off of the top (R28 record, section 5).
