@@ -396,7 +396,7 @@ tries the partition diodes of the repair rounds on R28's databases.
      - `R28 <r28_release.rst>`_
    * - R28
      - acq_top
-     - release 1.3 ``7782e48``, release bars passed, SIGNOFF FAIL on a drc time-out, rules passed
+     - release 1.3 ``7782e48``, SIGNOFF PASS with ``patience = 5`` (``edc6b21``), release bars passed, rules passed
      - +0.422
      - 0
      - +0.071

@@ -397,9 +397,17 @@ machine until 12:50. It ended the same way, on the same deck, after 11,541 s in 
 on this top, whatever the load. ``extra0.drc`` took 134 minutes in both runs. Commit ``edc6b21``
 sets ``patience = 5`` in ``signoff/acq_top.toml``, which gives each tool five times its default
 time. Nothing that the build reads differs between ``7782e48`` and ``edc6b21``: the commits
-between them change documents, the record rows of section 7 and that setting. From 12:50, a
-clone of ``edc6b21`` ran ``make signoff-top`` on R28's databases, with its own ``build/signoff``
-folder.
+between them change documents, the record rows of section 7 and that setting. From 12:50 to
+16:54, a clone of ``edc6b21`` ran ``make signoff-top`` on R28's databases, with its own
+``build/signoff`` folder and the partition's result of section 6, beside the second run and R29::
+
+    SIGNOFF PASS acq_top: 31 passed; not applicable: frozen, rebuilt, faults
+    figures: ... setup_slack_ns=0.42156 hold_slack_ns=0.070944 ...
+
+DRC found no marker (14,684 s, the kit's extra rules included), LVS passed, and the structure,
+equivalence, electrical, antenna, power and IR checks passed with the spare cells in and no
+``[[allow]]`` entry for them. The latch-up deck, the last to end, took about 230 minutes. This
+is the top's sign-off of release 1.3.
 
 7. Record and release
 =====================

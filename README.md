@@ -22,15 +22,16 @@ spare cells, drawn by flow/part/final.tcl, is in
 [runs/images/r28_top_spares.png](runs/images/r28_top_spares.png).
 
 **Status.** Release 1.3 is run R28 ([runs/r28_release.rst](runs/r28_release.rst)): a clean clone of
-commit `7782e48` built both levels and ran every step of `make signoff`. The partition ends in
-SIGNOFF PASS (31 checks) and passes all three rules. The top passes all three rules, every own
-check and every release bar of timing and clock against release 1.0 (run R21), and its record run
-passed 29 checks with drc left out. Its `signoff run --release` ends in SIGNOFF PASS (31 checks,
-DRC without the kit's extra rules and LVS included). Its own `signoff run` ended twice in SIGNOFF
-FAIL: 30 checks passed, and drc failed because the kit's latch-up deck `extra4.drc` had not
-finished after 180 minutes (patience 3), once beside other runs and once alone on the machine. No
-DRC marker was reported. Release 1.3 is therefore not made, and release 1.2 stays the block to
-hand off.
+commit `7782e48` built both levels and ran every step of `make signoff`. Both levels end in
+SIGNOFF PASS, the partition with 31 checks and the top with 31, pass all three rules and every
+own check, and pass `signoff run --release` (31 checks each). The top's own `signoff run` passed
+on R28's databases with the configuration of commit `edc6b21`, which sets `patience = 5` in
+signoff/acq_top.toml: the kit's latch-up deck runs flat on one thread for more than 180 minutes on
+this top, and two runs at the default time-out stopped in it. Nothing that the build reads differs
+between the two commits. Release 1.3 (tag `release-1.3`, commit `edc6b21`) is the block to hand
+off. A stricter reading of the kit's antenna deck finds one gate of its top over the ratio, which
+`signoff` passes (open items). Later commits set a diode there in the top's repair rounds (run
+R29) and are in no release.
 
 Release 1.2 is run R25: one `make signoff`, end to end, built both levels from a clean clone of
 commit `5a6a804`, and `signoff run` ended in SIGNOFF PASS at both levels, under the release bars
@@ -65,7 +66,7 @@ at the worst corner, both from sign-off.
 | No TopMetal2 shape | none | 0 in both databases and GDS | R28 |
 | Spare cells (release 1.3) | about 2% of each level's cell area, a group within about 100 um | partition 52 groups, 2.105%, 93.95 um; top 59 groups, 3.531%, 98.30 um | R28 |
 | Antenna data on the abstracts' signal pins (release 1.3) | every pin, within 1% of the database | 137 and 188 pins, none missing or off | R28 |
-| DRC and LVS | clean | pass at both levels under the release bars; the top's extra DRC deck timed out in its own sign-off run | R28 |
+| DRC and LVS | clean | pass at both levels, the kit's extra rules included | R28 |
 | Power on the workload | none set | partition 27.3 mW, top 129.8 mW with its four partitions | R28 |
 | Bench, coverage and mutants | signoff bars | pass at both levels | R28, CI |
 
@@ -159,16 +160,17 @@ Yosys with read_slang, Verilator 5, Icarus Verilog 13, KLayout and the IHP SG13G
 
 ## Release 1.3
 
-Release 1.3 is built from commit `7782e48` by run R28
-([runs/r28_release.rst](runs/r28_release.rst)), and is not made: the top's own sign-off run failed
-drc on a time-out. It adds spare cells at both levels for fixes in metal alone, and antenna areas
-on every signal pin of both abstracts. It is a base-layer change with the RTL frozen: the outline,
-supply straps, reserved tracks and padding are those of release 1.2, and the partition's pins stand
-at release 1.2's places. A clean clone of that commit, with build/ a link to an empty folder, built
-both levels side by side at the Makefile's thread counts and ran every step of `make signoff`, the
-two levels' builds and sign-off runs side by side rather than one after the other. `make
-record-part` and `make record-top` wrote runs/signoff.csv from its databases, `make release` ran
-`signoff run --release` on both levels, and `make handoff` and `make rules-report` followed.
+Release 1.3 is tag `release-1.3`, commit `edc6b21`, built from commit `7782e48` by run R28
+([runs/r28_release.rst](runs/r28_release.rst)), whose build inputs it shares. It adds spare cells
+at both levels for fixes in metal alone, and antenna areas on every signal pin of both abstracts.
+It is a base-layer change with the RTL frozen: the outline, supply straps, reserved tracks and
+padding are those of release 1.2, and the partition's pins stand at release 1.2's places. A clean
+clone of `7782e48`, with build/ a link to an empty folder, built both levels side by side at the
+Makefile's thread counts and ran every step of `make signoff`, the two levels' builds and sign-off
+runs side by side rather than one after the other. `make record-part` and `make record-top` wrote
+runs/signoff.csv from its databases, `make release` ran `signoff run --release` on both levels,
+and `make handoff` and `make rules-report` followed. The top's own `signoff run` that passed ran
+from a clone of `edc6b21` on the same databases.
 
 - Spare cells (plan, section 14): groups of thirteen low-drive cells (a scan flop with reset, a
   clock gate, an inverter, a NAND2, a NOR2, an AOI21, an OAI21, a 2:1 mux, an XOR2 and a buffer,
@@ -191,7 +193,7 @@ The table gives each level's state in R28.
 | Level | `signoff run` | `signoff run --release` | Rules report | State |
 |---|---|---|---|---|
 | `acq_part` | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 31 checks | rules 1, 2 and 3 pass | signed off by `signoff` and under the manufacturability rules |
-| `acq_top` | SIGNOFF FAIL, 30 passed, drc failed: the kit's extra deck `extra4.drc` had not finished after 180 minutes | SIGNOFF PASS, 31 checks | rules 1, 2 and 3 pass | open: its own sign-off run needs drc to finish |
+| `acq_top` | SIGNOFF PASS, 31 checks (`patience = 5`, commit `edc6b21`) | SIGNOFF PASS, 31 checks | rules 1, 2 and 3 pass | signed off by `signoff` and under the manufacturability rules |
 
 ## Release 1.2
 
@@ -283,10 +285,6 @@ against R25, whose databases were not kept.
 
 [signoff/pending](signoff/pending) holds no row: no check misses. The open items are these.
 
-- The top's own `signoff run` of R28 failed drc on a time-out twice: the kit's latch-up deck
-  `extra4.drc`, which runs flat on one thread, had not finished after 180 minutes (patience 3),
-  beside other runs and alone. A run at commit `edc6b21`, with `patience = 5`, had not ended when
-  this was written. Release 1.3 is not made until it passes.
 - None of the 544 diodes beside partition pins is needed by the top's antenna check in R28, which
   now sees the partition's gate areas. All 544 stay in the layout, since taking them out needs a
   new build and sign-off of the top (R28 record, section 5).
