@@ -28,10 +28,10 @@ own check, and pass `signoff run --release` (31 checks each). The top's own `sig
 on R28's databases with the configuration of commit `edc6b21`, which sets `patience = 5` in
 signoff/acq_top.toml: the kit's latch-up deck runs flat on one thread for more than 180 minutes on
 this top, and two runs at the default time-out stopped in it. Nothing that the build reads differs
-between the two commits. Release 1.3 (tag `release-1.3`, commit `edc6b21`) is the block to hand
-off. A stricter reading of the kit's antenna deck finds one gate of its top over the ratio, which
-`signoff` passes (open items). Later commits set a diode there in the top's repair rounds (run
-R29) and are in no release.
+between the two commits. Release 1.3 (commit `edc6b21`) is the block to hand off. A stricter
+reading of the kit's antenna deck finds one gate of its top over the ratio, which `signoff`
+passes (open items). Later commits set a diode there in the top's repair rounds (run R29) and
+are in no release.
 
 Release 1.2 is run R25: one `make signoff`, end to end, built both levels from a clean clone of
 commit `5a6a804`, and `signoff run` ended in SIGNOFF PASS at both levels, under the release bars
@@ -160,7 +160,7 @@ Yosys with read_slang, Verilator 5, Icarus Verilog 13, KLayout and the IHP SG13G
 
 ## Release 1.3
 
-Release 1.3 is tag `release-1.3`, commit `edc6b21`, built from commit `7782e48` by run R28
+Release 1.3 is commit `edc6b21`, built from commit `7782e48` by run R28
 ([runs/r28_release.rst](runs/r28_release.rst)), whose build inputs it shares. It adds spare cells
 at both levels for fixes in metal alone, and antenna areas on every signal pin of both abstracts.
 It is a base-layer change with the RTL frozen: the outline, supply straps, reserved tracks and
