@@ -589,4 +589,8 @@ logic and spares, and its IR drop on VSS fell by 0.015 points.
 * The spare clock stage aligns leaves on the estimate from global routes, which read them within
   0.07 ns of the extracted wire on R26's top. The repair rounds no longer realign them on the
   extracted wire, and nothing but ``make check-clock-flat`` judges them after routing.
+* ``make antenna-strict`` reads the top's ``wire4507`` at 257.6 against 200 (section 5). The fix,
+  commit ``2857cf5``, is tried in R29 and is in no release.
+* The top's sign-off needs ``patience = 5``, since the kit's latch-up deck took about 230 minutes
+  (section 6).
 * Surviving mutants are as listed in ``tb/survivors.rst``.
