@@ -301,8 +301,8 @@ against R25, whose databases were not kept.
 - The top's spare clock leaves are aligned on the estimate from global routes, and only
   `make check-clock-flat` judges them after routing (R28 record, section 10).
 - Surviving mutants are listed in [tb/survivors.rst](tb/survivors.rst).
-- The top's own `signoff run` takes about five hours, four of them in drc, whose latch-up deck
-  runs flat on one thread for about 230 minutes (R28 record, section 6).
+- The top's own `signoff run` takes about four hours, set by drc, whose latch-up deck runs flat
+  on one thread for about 230 minutes (R28 record, section 6).
 - The integration document's open items: the chip's share of the static IR drop, the split of
   the clock uncertainty, and the gate behind `u_part2`'s `scan_out[0]` above
   ([doc/integration.rst](doc/integration.rst), section 10). Its third, the abstracts' antenna
