@@ -97,10 +97,10 @@ It runs the bench, coverage (90% of lines and branches) and mutants at both leve
 pipeline assertions, the partition flow through placement with its floorplan, scan and rule
 checks, the top's placement on the committed partition views, `signoff run --early` on each
 level, the clock pin phase check on the partition's tree stage, and the bad-input tests of the
-project's own checks. It passed in 1,280 s in a clean clone with an empty HOME at commit
-`7782e48`, beside the release run R28. The later commits change the top's repair rounds, which CI
-does not reach, two diagnostics, the top's sign-off patience, documents and run records. Other
-targets:
+project's own checks. It passed in a clean clone with an empty HOME in 1,280 s at commit
+`7782e48`, beside the release run R28, and in 924 s at commit `86d8454`, which holds the top's
+repair-round diodes, the diagnostics and the top's sign-off patience. Later commits change
+documents alone. Other targets:
 
 | Target | What it does |
 |---|---|
