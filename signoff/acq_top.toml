@@ -6,9 +6,9 @@
 include = "signoff/acq_top.limits.toml"
 design  = "design.json"
 
-# The kit's latch-up deck runs flat on one thread. It took about two hours at
-# the top on a quiet machine (R25) and ran past three hours beside other runs
-# (R28), so every time-out is five times the tool's default.
+# The kit's latch-up deck runs flat on one thread. It took about 230 minutes
+# at the top in R28, where two runs at the default time-out of 180 minutes
+# stopped in it, so every time-out is five times the tool's default.
 patience = 5
 
 [files]
