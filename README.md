@@ -100,7 +100,7 @@ level, the clock pin phase check on the partition's tree stage, and the bad-inpu
 project's own checks. It passed in a clean clone with an empty HOME in 1,280 s at commit
 `7782e48`, beside the release run R28, and in 924 s at commit `86d8454`, which holds the top's
 repair-round diodes, the diagnostics and the top's sign-off patience. Later commits change
-documents alone. Other targets:
+documents and a comment alone. Other targets:
 
 | Target | What it does |
 |---|---|
