@@ -7,7 +7,8 @@ through it step by step (area and pin counts against the floorplan, timing budge
 boundaries and corners, the clock and power plans, and the design's own hazards), and only faults
 that could be shown with a failing case were kept. Findings DR-1 to DR-12 come from that review.
 Cases R2-1 to R2-3 come from a second review of the plan, and their fixes changed the
-architecture. The table gives each failing case, its severity, the fix now in the specification,
+architecture. Change C-1 changes the function after release 1.3, and release 1.4 makes it in
+metal alone. The table gives each failing case, its severity, the fix now in the specification,
 and the bench run (``+test=NAME``) or flow run that covers it.
 
 .. list-table::
@@ -158,6 +159,20 @@ and the bench run (``+test=NAME``) or flow run that covers it.
      - ``+test=reset_apb`` and ``+test=reset_core``, a foreign reset at every cycle of a
        register write and read, and ``+test=reset_random``, the resets at 400 ns alone and
        together from a random start state
+   * - C-1
+     - Firmware learns of lost samples only by polling ``STATUS.SAMPLE_OVERRUN``, since no
+       interrupt source covers it, and it cannot tell a revised layout from release 1.3, since
+       ``ID`` reads the same.
+     - moderate
+     - ``IRQ_ENABLE[2]`` enables an interrupt on ``SAMPLE_OVERRUN`` as bits 0 and 1 do for
+       ``DONE`` and ``ERROR``, and ``ID`` reads ``0x41435132`` ("ACQ2"), whose last character
+       counts the layout revisions that change function (interface, sections 3.2 and 3.4).
+       Release 1.4 builds both from release 1.3's spare cells in metal.
+     - ``+test=registers``, whose interrupt checks (``+test=interrupts`` alone) set each source
+       alone and all together, set an enable after its flag, clear by W1C and by the enable,
+       raise an overrun while idle and during an acquisition, write ``IRQ_ENABLE`` byte lane by
+       byte lane, reset bit 2 and read the new ``ID``, and sign-off's ``equiv`` and ``rtl``
+       checks of the metal-only change against this RTL (run R30)
 
 Every fix is in ``doc/plan.rst`` or ``doc/interface.rst``, and no finding was left without one.
 A later change of the architecture is reviewed in the same way, and its cases are added to this

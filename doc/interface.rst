@@ -97,7 +97,7 @@ register. Signed fields are two's complement.
 ======  ==============  =======  ======  ==========  ======================================================
 Offset  Register        Bits     Access  Reset       Field
 ======  ==============  =======  ======  ==========  ======================================================
-0x000   ID              [31:0]   RO      0x41435131  identification, "ACQ1" in ASCII
+0x000   ID              [31:0]   RO      0x41435132  identification, "ACQ2" in ASCII
 0x004   CTRL            [0]      WO      0           START: 1 starts an acquisition
 0x004   CTRL            [1]      WO      0           ABORT: 1 ends the acquisition in progress
 0x008   STATUS          [0]      RO      0           BUSY: set by an accepted START, cleared when the acquisition ends
@@ -108,6 +108,7 @@ Offset  Register        Bits     Access  Reset       Field
 0x008   STATUS          [9]      W1C     0           SAMPLE_OVERRUN: an accepted sample carried the overrun flag
 0x00C   IRQ_ENABLE      [0]      RW      0           interrupt on DONE
 0x00C   IRQ_ENABLE      [1]      RW      0           interrupt on ERROR
+0x00C   IRQ_ENABLE      [2]      RW      0           interrupt on SAMPLE_OVERRUN
 0x010   ACQ_CONFIG      [2:0]    RW      0           avg_shift: 2^avg_shift sweeps are averaged
 0x010   ACQ_CONFIG      [4]      RW      0           ref_kind: 0 LFSR, 1 Costas
 0x010   ACQ_CONFIG      [13:8]   RW      0           mag_shift: right shift of I^2 + Q^2
@@ -146,6 +147,11 @@ Offset  Register        Bits     Access  Reset       Field
 0x08C   WINDOW_START    [31:0]   RO      0           W_i of the current or last sweep (section 5)
 ======  ==============  =======  ======  ==========  ======================================================
 
+The last character of ID counts the layout revisions that change the block's function. Release
+1.3 reads ``0x41435131`` ("ACQ1"), and release 1.4, whose interrupt source ``SAMPLE_OVERRUN`` was
+added in metal alone, reads ``0x41435132`` ("ACQ2"). Software that needs the third interrupt source
+reads ID first.
+
 At LANES = 8 the reset value of ACQ_CONFIG reads ``0x20080000``. An accepted START copies every
 configuration register into working registers, so a write made during an acquisition takes effect
 at the next accepted START. What START does to the status bits is given in section 5.
@@ -182,8 +188,9 @@ with ``BUSY = 0``, ``ERROR = 1`` and the code, all three set at the same edge.
 ``irq`` is a registered level in ``apb_pclk``::
 
     irq = (STATUS.DONE and IRQ_ENABLE[0]) or (STATUS.ERROR and IRQ_ENABLE[1])
+          or (STATUS.SAMPLE_OVERRUN and IRQ_ENABLE[2])
 
-The condition is registered in the core and carried to ``apb_pclk`` through a two-flop
+The three sources are alike. The condition is registered in the core and carried to ``apb_pclk`` through a two-flop
 synchroniser, so ``irq`` follows a change of STATUS or IRQ_ENABLE one ``core_clk`` cycle and two
 ``apb_pclk`` edges later. It is cleared by writing 1 to the status bit or 0 to the enable. ``irq``
 is 0 while ``apb_presetn`` is low and falls two ``apb_pclk`` edges after ``core_rst_n`` goes low.

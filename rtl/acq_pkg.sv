@@ -72,7 +72,7 @@ package acq_pkg;
   localparam logic [11:0] REG_SWEEP_INDEX   = 12'h088;
   localparam logic [11:0] REG_WINDOW_START  = 12'h08C;
 
-  localparam logic [31:0] ID_VALUE          = 32'h4143_5131;
+  localparam logic [31:0] ID_VALUE          = 32'h4143_5132;
 
   // ---------------------------------------------------------------------------
   // Error codes

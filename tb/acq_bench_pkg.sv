@@ -118,7 +118,7 @@ package acq_bench_pkg;
     endfunction
 
     function automatic bit expected_irq();
-      return (expect_done & image[REG_IRQ_ENABLE / 4][0]) | (expect_error & image[REG_IRQ_ENABLE / 4][1]);
+      return interrupt_level(expected_status(1'b0), image[REG_IRQ_ENABLE / 4]);
     endfunction
 
     // Stored effect of a write on the image and the status flags
@@ -374,7 +374,7 @@ package acq_bench_pkg;
       int word;
       word = int'(offset[11:2]);
       case ({offset[11:2], 2'b00})
-        REG_ID:           return ID_VALUE;
+        REG_ID:           return IDENTIFICATION;
         REG_CTRL:         return 32'h0;
         REG_STATUS:       return expected_status(busy);
         REG_SAMPLE_COUNT: return model.sample_count;
@@ -982,6 +982,367 @@ package acq_bench_pkg;
       settings.tau_first = 27'(high);
       program_settings(settings);
       refused({label, ", first refused tau_first"}, ERROR_POINTER_RANGE);
+    endtask
+
+    // ===========================================================================
+    // Run: interrupt sources, enables and identification
+    // ===========================================================================
+    // irq at every falling apb_pclk edge of one transfer, from the edge that
+    // drives its setup phase, and the index of the edge that sees apb_pready
+    logic irq_trace [$];
+    int   response_edge;
+
+    task automatic traced_transfer(bit write, logic [11:0] offset, logic [31:0] value, logic [3:0] strobe,
+                                   output logic [31:0] read_data);
+      bit slave_error;
+      bit aborted;
+      bit finished;
+      irq_trace.delete();
+      response_edge = -1;
+      finished      = 1'b0;
+      fork
+        begin
+          apb_transfer(write, offset, value, strobe, read_data, slave_error, aborted);
+          finished = 1'b1;
+        end
+        begin
+          @(negedge bus.apb_pclk);
+          while (!finished) begin
+            irq_trace.push_back(bus.irq);
+            if (response_edge < 0 && bus.apb_pready === 1'b1)
+              response_edge = irq_trace.size() - 1;
+            @(negedge bus.apb_pclk);
+          end
+        end
+      join
+      expect_true($sformatf("%s of 0x%03h completed with OKAY", write ? "write" : "read", offset), !slave_error && !aborted);
+    endtask
+
+    // The commit comes after the setup edge, so irq holds its old level through
+    // the next apb_pclk edge. The acknowledge needs two apb_pclk edges and a
+    // registered apb_pready, so the new level, one core_clk cycle and two
+    // apb_pclk edges after the commit, is there by the response.
+    function automatic void check_trace(string label, bit old_level, bit new_level);
+      int changes;
+      expect_true($sformatf("%s: response after %0d falling edges of apb_pclk, at least 3", label, response_edge), response_edge >= 3);
+      if (response_edge < 3)
+        return;
+      expect_true($sformatf("%s: irq %b%b%b at the first three falling edges of the access, %b before the commit", label,
+                            irq_trace[0], irq_trace[1], irq_trace[2], old_level),
+                  irq_trace[0] === old_level && irq_trace[1] === old_level && irq_trace[2] === old_level);
+      expect_value({label, ": irq at the response"}, irq_trace[response_edge], new_level);
+      changes = 0;
+      for (int edge_index = 1; edge_index <= response_edge; edge_index++)
+        changes += irq_trace[edge_index] !== irq_trace[edge_index - 1];
+      expect_true($sformatf("%s: irq changed %0d times within the access", label, changes), changes <= 1);
+    endfunction
+
+    task automatic irq_settled(string label);
+      int wrong;
+      wrong = 0;
+      repeat (4) begin
+        @(negedge bus.apb_pclk);
+        wrong += bus.irq !== expected_irq();
+      end
+      expect_true($sformatf("%s: irq differs from %b at %0d of 4 falling edges after the response", label, expected_irq(), wrong),
+                  wrong == 0);
+    endtask
+
+    // Write whose effect on irq is checked edge by edge
+    task automatic irq_write(string label, logic [11:0] offset, logic [31:0] value, logic [3:0] strobe = 4'hF);
+      logic [31:0] unused;
+      bit old_level;
+      old_level = expected_irq();
+      traced_transfer(1'b1, offset, value, strobe, unused);
+      apply_write(offset, value, strobe);
+      check_trace(label, old_level, expected_irq());
+      irq_settled(label);
+    endtask
+
+    task automatic enable_write(string label, logic [31:0] value, logic [3:0] strobe = 4'hF);
+      irq_write($sformatf("%s, IRQ_ENABLE 0x%08h strobe %b", label, value, strobe), REG_IRQ_ENABLE, value, strobe);
+      reg_expect(REG_IRQ_ENABLE, expected_read(REG_IRQ_ENABLE, 1'b0), {label, ": IRQ_ENABLE"});
+    endtask
+
+    // STATUS read while its flags can only rise and IRQ_ENABLE stands still: a
+    // condition clear at the commit is clear on irq through the next edge, and
+    // one set at the commit is on irq by the response. problem is empty when
+    // irq agrees.
+    task automatic traced_status(output logic [31:0] status, output string problem);
+      bit level;
+      traced_transfer(1'b0, REG_STATUS, 32'h0, 4'h0, status);
+      problem = "";
+      level   = interrupt_level(status, image[REG_IRQ_ENABLE / 4]);
+      if (response_edge < 3)
+        problem = $sformatf("response after %0d falling edges", response_edge);
+      else if (level && irq_trace[response_edge] !== 1'b1)
+        problem = $sformatf("STATUS 0x%08h, IRQ_ENABLE 0x%0h, irq %b at the response", status, image[REG_IRQ_ENABLE / 4],
+                            irq_trace[response_edge]);
+      else if (!level && (irq_trace[0] !== 1'b0 || irq_trace[1] !== 1'b0 || irq_trace[2] !== 1'b0))
+        problem = $sformatf("STATUS 0x%08h, IRQ_ENABLE 0x%0h, irq %b%b%b before the commit", status, image[REG_IRQ_ENABLE / 4],
+                            irq_trace[0], irq_trace[1], irq_trace[2]);
+    endtask
+
+    // Polls of one wait, judged together
+    int    polls;
+    int    poll_misses;
+    string poll_problem;
+
+    function automatic void polls_begin();
+      polls        = 0;
+      poll_misses  = 0;
+      poll_problem = "";
+    endfunction
+
+    task automatic poll_status(output logic [31:0] status);
+      string problem;
+      traced_status(status, problem);
+      polls++;
+      if (problem != "") begin
+        if (poll_misses == 0)
+          poll_problem = problem;
+        poll_misses++;
+      end
+    endtask
+
+    function automatic void polls_end(string label);
+      expect_true($sformatf("%s: irq disagrees with %0d of %0d STATUS polls, first %s", label, poll_misses, polls, poll_problem),
+                  poll_misses == 0 && polls > 0);
+    endfunction
+
+    task automatic wait_idle_traced(string label, real limit_ns, output logic [31:0] status);
+      real waited;
+      waited = 0.0;
+      polls_begin();
+      forever begin
+        poll_status(status);
+        if (!status[0])
+          break;
+        if (waited > limit_ns) begin
+          fail($sformatf("%s: still busy after %0.0f ns", label, waited));
+          break;
+        end
+        #(poll_ns);
+        waited += poll_ns;
+      end
+      polls_end(label);
+    endtask
+
+    // Samples on every fe_clk edge, faster than the handshake takes them, while
+    // STATUS is polled. busy_at_flag gives BUSY in the first read that shows
+    // SAMPLE_OVERRUN.
+    task automatic overrun_burst(string label, output bit busy_at_flag);
+      logic [31:0] count;
+      logic [31:0] status;
+      int previous;
+      bit finished;
+      bit flag_seen;
+
+      previous     = int'(model.sample_count);
+      finished     = 1'b0;
+      flag_seen    = 1'b0;
+      busy_at_flag = 1'b0;
+      polls_begin();
+      fork
+        begin
+          @(negedge bus.fe_clk);
+          bus.fe_i     <= 8'(BURST_I);
+          bus.fe_q     <= 8'(BURST_Q);
+          bus.fe_valid <= 1'b1;
+          repeat (INTERRUPT_BURST)
+            @(negedge bus.fe_clk);
+          bus.fe_valid <= 1'b0;
+          #(4.0 * sample_gap * bus.fe_period);
+          // A drop at the last edge flags the next sample taken, so one more is sent now
+          send_sample(-5, 5, 1'b0);
+          #(4.0 * sample_gap * bus.fe_period);
+          finished = 1'b1;
+        end
+        begin
+          while (!finished) begin
+            poll_status(status);
+            if (status[9] && !flag_seen) begin
+              flag_seen    = 1'b1;
+              busy_at_flag = status[0];
+            end
+          end
+        end
+      join
+      polls_end(label);
+
+      reg_read(REG_SAMPLE_COUNT, count);
+      expect_true($sformatf("%s: %0d samples written of a burst of %0d", label, int'(count) - previous - 1, INTERRUPT_BURST),
+                  int'(count) > previous + 1 && int'(count) < previous + INTERRUPT_BURST + 1);
+      for (int n = previous; n < int'(count) - 1; n++)
+        model.write_sample(BURST_I, BURST_Q);
+      model.write_sample(-5, 5);
+      expect_overrun = 1'b1;
+      expect_true({label, ": SAMPLE_OVERRUN seen while the burst was sent"}, flag_seen);
+    endtask
+
+    task automatic status_expect(string label, bit busy);
+      reg_expect(REG_STATUS, expected_status(busy), {label, ": STATUS"});
+      expect_value({label, ": irq"}, bus.irq, expected_irq());
+    endtask
+
+    // START refused by its first check, with STATUS polled until idle
+    task automatic refused_traced(string label, acq_settings_t settings);
+      logic [31:0] status;
+      acq_settings_t refused_settings;
+      refused_settings             = settings;
+      refused_settings.scale_count = 4'd0;
+      program_settings(refused_settings);
+      start_acquisition();
+      expect_value({label, ": model outcome"}, expect_outcome, ERROR_CONFIG);
+      wait_idle_traced(label, 20000.0, status);
+      expect_error = 1'b1;
+      expect_code  = 4'(ERROR_CONFIG);
+      expect_value({label, ": STATUS"}, status, expected_status(1'b0));
+      check_records(label, 0);
+      program_settings(settings);
+    endtask
+
+    task automatic run_interrupts();
+      acq_settings_t settings;
+      logic [31:0] status;
+      bit busy_at_flag;
+
+      settings           = short_settings();
+      settings.lookback  = fitted_lookback(settings, 0);
+      settings.mag_shift = 6'd22;
+      if (int'(model.sample_count) < int'(settings.lookback))
+        short_window(settings);
+      program_settings(settings);
+      reg_expect(REG_ID, IDENTIFICATION, "ID reads \"ACQ2\"");
+      irq_write("clear every status flag", REG_STATUS, 32'h0000_0306);
+      enable_write("DONE and ERROR enabled", 32'h0000_0003);
+
+      // SAMPLE_OVERRUN alone while idle, its enable set after the flag
+      overrun_burst("overrun while idle, bit 2 disabled", busy_at_flag);
+      expect_value("overrun while idle: BUSY when the flag was seen", busy_at_flag, 0);
+      status_expect("overrun while idle, bit 2 disabled", 1'b0);
+      enable_write("bit 2 set after the flag", 32'h0000_0007);
+      enable_write("bit 2 cleared, flag up", 32'h0000_0003);
+      enable_write("bit 2 alone", 32'h0000_0004);
+
+      // Byte lanes: only byte 0 reaches the enables
+      enable_write("byte lanes 1 to 3 with ones", 32'hFFFF_FF00, 4'hE);
+      enable_write("byte lanes 1 to 3 with zeros", 32'h0000_0000, 4'hE);
+      enable_write("byte lane 0 clears bit 2", 32'hFFFF_FF03, 4'h1);
+      enable_write("bit 2 of bytes 1 to 3", 32'h0404_0404, 4'hE);
+      enable_write("byte lanes 0, 2 and 3", 32'h0000_0004, 4'hD);
+      enable_write("byte lanes 0 and 1", 32'h0000_0403, 4'h3);
+      enable_write("byte lane 0 alone with ones", 32'hFFFF_FFFF, 4'h1);
+
+      // Clearing by W1C: other bits, the wrong byte lane, then bit 9
+      irq_write("W1C of DONE, ERROR and START_IGNORED", REG_STATUS, 32'h0000_0106);
+      irq_write("W1C of bit 9 without its byte lane", REG_STATUS, 32'h0000_0200, 4'hD);
+      irq_write("W1C of SAMPLE_OVERRUN", REG_STATUS, 32'h0000_0200, 4'h2);
+      status_expect("SAMPLE_OVERRUN cleared", 1'b0);
+
+      // SAMPLE_OVERRUN alone while idle, enabled before the flag
+      enable_write("bit 2 alone before the flag", 32'h0000_0004);
+      overrun_burst("overrun while idle, bit 2 enabled", busy_at_flag);
+      status_expect("overrun while idle, bit 2 enabled", 1'b0);
+      irq_write("W1C of every bit", REG_STATUS, 32'hFFFF_FFFF);
+      status_expect("every flag cleared", 1'b0);
+
+      // ERROR alone, enabled after the flag, then before it
+      enable_write("DONE and SAMPLE_OVERRUN enabled", 32'h0000_0005);
+      refused_traced("ERROR with bit 1 disabled", settings);
+      status_expect("ERROR with bit 1 disabled", 1'b0);
+      enable_write("bit 1 set after the flag", 32'h0000_0002);
+      enable_write("bit 1 cleared, flag up", 32'h0000_0000);
+      enable_write("every bit", 32'h0000_0007);
+      irq_write("W1C of ERROR", REG_STATUS, 32'h0000_0004, 4'h1);
+      enable_write("bit 1 alone before the flag", 32'h0000_0002);
+      refused_traced("ERROR with bit 1 enabled", settings);
+      status_expect("ERROR with bit 1 enabled", 1'b0);
+      irq_write("W1C of ERROR", REG_STATUS, 32'h0000_0004, 4'h1);
+
+      // DONE alone, enabled before the flag, then after it
+      enable_write("bit 0 alone before the flag", 32'h0000_0001);
+      model.configure(image);
+      if (model.start(model.sample_count) == ERROR_NONE)
+        expect_premise("DONE alone: the window is present at the start",
+                       model.window_start(int'(model.sweeps) - 1) + 4 * model.span_beats <= model.sample_count);
+      start_acquisition();
+      expect_value("DONE alone: model outcome", expect_outcome, ERROR_NONE);
+      wait_idle_traced("DONE alone", 1.0e5, status);
+      expect_done = 1'b1;
+      expect_value("DONE alone: STATUS", status, expected_status(1'b0));
+      model.run_acquisition();
+      check_records("DONE alone", RECORDS);
+      enable_write("bit 0 cleared, ERROR and SAMPLE_OVERRUN enabled", 32'h0000_0006);
+      enable_write("bit 0 set after the flag", 32'h0000_0001);
+      irq_write("W1C of DONE", REG_STATUS, 32'h0000_0002, 4'h1);
+      status_expect("DONE cleared", 1'b0);
+
+      // SAMPLE_OVERRUN during an acquisition, then DONE beside it
+      enable_write("bit 2 alone before an acquisition", 32'h0000_0004);
+      model.configure(image);
+      if (model.start(model.sample_count) == ERROR_NONE)
+        expect_premise("overrun in an acquisition: the window is present at the start",
+                       model.window_start(int'(model.sweeps) - 1) + 4 * model.span_beats <= model.sample_count);
+      start_acquisition();
+      expect_value("overrun in an acquisition: model outcome", expect_outcome, ERROR_NONE);
+      #(INTERRUPT_BURST_DELAY * bus.core_period);
+      overrun_burst("overrun in an acquisition", busy_at_flag);
+      expect_value("overrun in an acquisition: BUSY when the flag was seen", busy_at_flag, 1);
+      wait_idle_traced("overrun in an acquisition", 1.0e5, status);
+      expect_done = 1'b1;
+      expect_value("overrun in an acquisition: STATUS", status, expected_status(1'b0));
+      model.run_acquisition();
+      check_records("overrun in an acquisition", RECORDS);
+      expect_value("overrun in an acquisition: irq", bus.irq, 1);
+
+      // All three sources together. DONE and ERROR never stand together, since
+      // START clears both, so each meets SAMPLE_OVERRUN.
+      enable_write("DONE and SAMPLE_OVERRUN up, bits 0 and 1", 32'h0000_0003);
+      enable_write("DONE and SAMPLE_OVERRUN up, bit 1 alone", 32'h0000_0002);
+      enable_write("DONE and SAMPLE_OVERRUN up, every bit", 32'h0000_0007);
+      irq_write("W1C of DONE beside SAMPLE_OVERRUN", REG_STATUS, 32'h0000_0002, 4'h1);
+      irq_write("W1C of SAMPLE_OVERRUN, last source", REG_STATUS, 32'h0000_0200, 4'h2);
+      overrun_burst("overrun while idle, every bit enabled", busy_at_flag);
+      refused_traced("ERROR beside SAMPLE_OVERRUN, every bit enabled", settings);
+      status_expect("START keeps SAMPLE_OVERRUN", 1'b0);
+      irq_write("W1C of SAMPLE_OVERRUN beside ERROR", REG_STATUS, 32'h0000_0200, 4'h2);
+      irq_write("W1C of ERROR, last source", REG_STATUS, 32'h0000_0004, 4'h1);
+
+      // apb_presetn keeps IRQ_ENABLE and clears only the irq register
+      enable_write("bit 2 alone before apb_presetn", 32'h0000_0004);
+      overrun_burst("overrun before apb_presetn", busy_at_flag);
+      status_expect("overrun before apb_presetn", 1'b0);
+      apply_resets(1'b0, 1'b1, 1'b0);
+      repeat (8)
+        @(negedge bus.apb_pclk);
+      expect_value("after apb_presetn: irq", bus.irq, 1);
+      reg_expect(REG_IRQ_ENABLE, 32'h0000_0004, "after apb_presetn: IRQ_ENABLE");
+
+      // core_rst_n: irq falls at the second apb_pclk edge and bit 2 returns to 0
+      enable_write("every bit before core_rst_n", 32'h0000_0007);
+      @(negedge bus.apb_pclk);
+      #(0.3 * bus.apb_period);
+      fork
+        apply_resets(1'b1, 1'b0, 1'b0);
+        begin
+          @(posedge bus.apb_pclk);
+          @(negedge bus.apb_pclk);
+          expect_value("core_rst_n: irq one apb_pclk edge into the reset", bus.irq, 1);
+          @(posedge bus.apb_pclk);
+          @(negedge bus.apb_pclk);
+          expect_value("core_rst_n: irq two apb_pclk edges into the reset", bus.irq, 0);
+        end
+      join
+      repeat (8)
+        @(negedge bus.apb_pclk);
+      reg_expect(REG_IRQ_ENABLE, 32'h0000_0000, "after core_rst_n: IRQ_ENABLE");
+      status_expect("after core_rst_n", 1'b0);
+      overrun_burst("overrun after core_rst_n, enables at reset", busy_at_flag);
+      status_expect("overrun after core_rst_n, enables at reset", 1'b0);
+      enable_write("bit 2 alone after core_rst_n", 32'h0000_0004);
+      irq_write("W1C of SAMPLE_OVERRUN after core_rst_n", REG_STATUS, 32'h0000_0200, 4'h2);
+      check_register_file("after the interrupt checks");
     endtask
 
     // ===========================================================================
@@ -2094,7 +2455,7 @@ package acq_bench_pkg;
       random_start = test_name == "reset_random";
 
       case (test_name)
-        "workload", "registers", "reset_core", "reset_apb", "reset_fe", "reset_random": begin
+        "workload", "registers", "interrupts", "reset_core", "reset_apb", "reset_fe", "reset_random": begin
           bus.apb_period = APB_NOMINAL_NS;
           bus.fe_period  = FE_NOMINAL_NS;
         end
@@ -2128,7 +2489,13 @@ package acq_bench_pkg;
 
       case (test_name)
         "workload":       run_workload();
-        "registers":      run_registers();
+        // Sign-off takes twelve runs at most, so the registers run goes on into
+        // the interrupt checks, which +test=interrupts also runs alone
+        "registers": begin
+          run_registers();
+          run_interrupts();
+        end
+        "interrupts":     run_interrupts();
         "alignment":      run_alignment();
         "impulse":        run_impulse();
         "averaging":      run_averaging();

@@ -18,10 +18,12 @@ package acq_model_pkg;
   // ---------------------------------------------------------------------------
   // Register map facts
   // ---------------------------------------------------------------------------
+  localparam logic [31:0] IDENTIFICATION = 32'h4143_5132;
+
   // Bits that a write stores and a read returns, per word offset.
   function automatic logic [31:0] register_mask(int offset);
     case (offset)
-      'h00C:   return 32'h0000_0003;
+      'h00C:   return 32'h0000_0007;
       'h010:   return 32'h3F0F_3F17;
       'h014:   return 32'h0000_0FFC;
       'h018:   return 32'h0000_FFFC;
@@ -52,6 +54,11 @@ package acq_model_pkg;
 
   function automatic bit register_writable(int offset);
     return register_mask(offset) != 0;
+  endfunction
+
+  // Interrupt condition of STATUS and IRQ_ENABLE
+  function automatic bit interrupt_level(logic [31:0] status, logic [31:0] enable);
+    return (status[1] & enable[0]) | (status[2] & enable[1]) | (status[9] & enable[2]);
   endfunction
 
   // ---------------------------------------------------------------------------

@@ -80,7 +80,7 @@ module acq_registers
   localparam logic [9:0] WORD_SWEEP_INDEX   = REG_SWEEP_INDEX[11:2];
   localparam logic [9:0] WORD_WINDOW_START  = REG_WINDOW_START[11:2];
 
-  logic [1:0]  irq_enable;
+  logic [2:0]  irq_enable;
   logic [9:0]  lookback_words;
   logic [13:0] sweep_stride_words;
   logic        status_done;
@@ -116,7 +116,7 @@ module acq_registers
       case (access_address)
         WORD_ID:            read_data = ID_VALUE;
         WORD_STATUS:        read_data = {22'd0, status_overrun, status_start_ignored, status_code, 1'b0, status_error, status_done, busy};
-        WORD_IRQ_ENABLE:    read_data = {30'd0, irq_enable};
+        WORD_IRQ_ENABLE:    read_data = {29'd0, irq_enable};
         WORD_ACQ_CONFIG:    read_data = {2'd0, group_count, 4'd0, scale_count, 2'd0, mag_shift, 3'd0, ref_kind, 1'b0, avg_shift};
         WORD_LOOKBACK:      read_data = {20'd0, lookback};
         WORD_SWEEP_STRIDE:  read_data = {16'd0, sweep_stride};
@@ -173,7 +173,7 @@ module acq_registers
     end else if (write_enable) begin
       case (access_address)
         WORD_IRQ_ENABLE: begin
-          irq_enable <= merged[1:0];
+          irq_enable <= merged[2:0];
         end
         WORD_ACQ_CONFIG: begin
           avg_shift   <= merged[2:0];
@@ -264,7 +264,7 @@ module acq_registers
         status_overrun <= 1'b0;
       end
 
-      irq_level <= (status_done & irq_enable[0]) | (status_error & irq_enable[1]);
+      irq_level <= (status_done & irq_enable[0]) | (status_error & irq_enable[1]) | (status_overrun & irq_enable[2]);
     end
   end
 

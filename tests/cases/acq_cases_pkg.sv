@@ -302,4 +302,16 @@ package acq_cases_pkg;
     return settings;
   endfunction
 
+  // ---------------------------------------------------------------------------
+  // Interrupt sources
+  // ---------------------------------------------------------------------------
+  // A burst holds fe_valid for INTERRUPT_BURST fe_clk cycles, about seven
+  // handshakes. The one inside an acquisition starts INTERRUPT_BURST_DELAY
+  // core cycles after START, once the start checks are over and well before
+  // the short sweep ends.
+  localparam int INTERRUPT_BURST       = 40;
+  localparam int INTERRUPT_BURST_DELAY = 200;
+  localparam int BURST_I               = 77;
+  localparam int BURST_Q               = -45;
+
 endpackage
