@@ -14,10 +14,12 @@ parser = argparse.ArgumentParser(prog="check_spares")
 parser.add_argument("level", choices=["part", "top"])
 parser.add_argument("database")
 parser.add_argument("fixed_list")
+parser.add_argument("--used", help="spares that a metal-only fix connected, with their new function")
 parser.add_argument("--targets", default=checklib.TARGETS)
 arguments = parser.parse_args()
 
 FIXED_COLUMNS = ["instance", "master", "group", "x_um", "y_um", "orientation"]
+USED_COLUMNS = ["instance", "function"]
 SHOWN = 5
 
 
@@ -44,6 +46,25 @@ def read_fixed_list(path):
     return fixed
 
 
+def read_used_list(path):
+    """Spares that a metal-only fix put to use: {instance: function}."""
+    checklib.require_file(path, "used list")
+    with open(path) as handle:
+        lines = [line.rstrip("\n") for line in handle if line.strip()]
+    if not lines or lines[0].split("\t") != USED_COLUMNS:
+        raise CannotRun(f"{path} does not start with the header {' '.join(USED_COLUMNS)}")
+    used = {}
+    for number, line in enumerate(lines[1:], start=2):
+        fields = line.split("\t")
+        if len(fields) != 2 or not fields[0].strip() or not fields[1].strip():
+            raise CannotRun(f"{path} line {number} cannot be read: {line!r}")
+        name, function = fields[0].strip(), fields[1].strip()
+        if name in used:
+            raise CannotRun(f"{path} lists {name} twice")
+        used[name] = function
+    return used
+
+
 def clock_source(netlist, net):
     """Port behind a clock net through buffers and clock gates:
     (port, buffers, gates, problem)."""
@@ -68,6 +89,26 @@ def clock_source(netlist, net):
         net = netlist.single_input(inst).getNet()
         buffers += 1
     return None, buffers, gates, "no port within 100 stages"
+
+
+def used_connections(inst, name, skip=None):
+    """Faults of a used spare: an output that reaches nothing or an input on
+    a net that nothing drives. The clock pin, skip, is judged apart."""
+    faults, outputs = [], []
+    for iterm in inst.getITerms():
+        pin = iterm.getMTerm().getName()
+        net = iterm.getNet()
+        if iterm.isOutputSignal():
+            others = [other for other in net.getITerms() if other.getId() != iterm.getId()] if net else []
+            outputs.append(bool(others or (net and net.getBTerms())))
+        elif iterm.isInputSignal() and pin != skip:
+            drivers = [other for other in net.getITerms() if other.isOutputSignal()] if net else []
+            ports = [bterm for bterm in net.getBTerms() if bterm.getIoType() in ("INPUT", "INOUT")] if net else []
+            if not drivers and not ports:
+                faults.append(f"{name}/{pin} undriven")
+    if not any(outputs):
+        faults.append(f"{name} output reaches nothing")
+    return faults
 
 
 def lattice_points(rows, lattice, excluded):
@@ -122,6 +163,7 @@ def main(report):
     through_gates = spares["clock_through_gates"]
     clock_port = targets["clock"]["core_clock"][arguments.level]
     fixed = read_fixed_list(arguments.fixed_list)
+    used = read_used_list(arguments.used) if arguments.used else {}
     design, block = checklib.open_design(arguments.database, [kit["stdcell_liberty"]["slow"]])
     netlist = checklib.Netlist(design, block, kit)
     dbu = block.getDbUnitsPerMicron()
@@ -133,6 +175,7 @@ def main(report):
     report.figure("database", arguments.database)
     report.figure("fixed_list", f"{arguments.fixed_list}, {len(fixed)} spares")
     report.figure("spare_prefix", spares["prefix"])
+    report.figure("used_list", f"{arguments.used}, {len(used)} spares" if arguments.used else "none")
     if block.getName() != level["design"]:
         report.fail("design", f"database holds {block.getName()}, not {level['design']}")
 
@@ -164,6 +207,23 @@ def main(report):
     for master in sorted(set(mix.values())):
         wanted = sum(1 for role in mix if mix[role] == master)
         report.figure(f"spares {master}", f"{per_master.get(master, 0)} ({wanted} a group)")
+
+    # Used spares: listed, present and named as spares
+    roles = {plain_name(inst.getName()): role for members in groups.values() for role, inst in members.items()}
+    unknown = sorted(name for name in used if name not in roles)
+    used_masters = {}
+    for name in sorted(used):
+        if name in roles:
+            master = mix[roles[name]]
+            used_masters[master] = used_masters.get(master, 0) + 1
+            report.figure(f"used {name}", used[name])
+    for master in sorted(set(mix.values())):
+        report.figure(f"spares_used {master}", used_masters.get(master, 0))
+    for master in sorted(set(mix.values())):
+        report.figure(f"spares_free {master}", per_master.get(master, 0) - used_masters.get(master, 0))
+    if unknown:
+        report.fail("used", f"{len(unknown)} listed names are no spare under {spares['prefix']}: {listed(unknown)}")
+
     if not groups:
         report.fail("groups", f"no instance under the prefix {spares['prefix']}")
     else:
@@ -234,11 +294,16 @@ def main(report):
     # ------------------------------------------------------------------------------
     group_of = {inst.getId(): number for number, members in groups.items() for inst in members.values()}
     tie_ids = {inst.getId() for members in groups.values() for role, inst in members.items() if role in ties}
-    off_tie, clock_problems, connected_outputs, tie_problems = [], [], [], []
-    inputs, clock_buffers, tie_loads, behind_gates = 0, [], [], {}
+    off_tie, clock_problems, connected_outputs, tie_problems, used_problems = [], [], [], [], []
+    inputs, used_inputs, clock_buffers, tie_loads, behind_gates = 0, 0, [], [], {}
     for number, members in sorted(groups.items()):
         for role, inst in sorted(members.items()):
             name = plain_name(inst.getName())
+            # A used spare keeps its place, master and clock; its inputs and outputs are the fix's
+            if name in used and role not in clocked:
+                used_problems += used_connections(inst, name)
+                used_inputs += sum(1 for iterm in inst.getITerms() if iterm.isInputSignal())
+                continue
             if role in ties:
                 outputs = [iterm for iterm in inst.getITerms() if iterm.isOutputSignal()]
                 net = outputs[0].getNet() if outputs else None
@@ -259,17 +324,23 @@ def main(report):
                     tie_problems.append(f"{plain_name(net.getName())} of {name} reaches a port")
                 tie_loads.append(loads)
                 continue
+            if name in used:
+                used_problems += used_connections(inst, name, skip=clocked[role])
+                used_inputs += sum(1 for iterm in inst.getITerms() if iterm.isInputSignal())
             for iterm in inst.getITerms():
                 pin = iterm.getMTerm().getName()
                 net = iterm.getNet()
                 if iterm.isOutputSignal():
+                    if name in used:
+                        continue
                     others = [other for other in net.getITerms() if other.getId() != iterm.getId()] if net else []
                     if others or (net and net.getBTerms()):
                         connected_outputs.append(f"{name}/{pin}")
                     continue
                 if not iterm.isInputSignal():
                     continue
-                inputs += 1
+                if name not in used:
+                    inputs += 1
                 if clocked.get(role) == pin:
                     port, buffers, gates, problem = clock_source(netlist, net)
                     if port != clock_port:
@@ -280,6 +351,8 @@ def main(report):
                         behind_gates[gate] = behind_gates.get(gate, 0) + 1
                     if gates and not through_gates:
                         clock_problems.append(f"{name}/{pin} behind {' and '.join(gates)}")
+                    continue
+                if name in used:
                     continue
                 drivers = [other for other in net.getITerms() if other.isOutputSignal()] if net else []
                 if net is None:
@@ -299,6 +372,8 @@ def main(report):
     report.figure("spare_flops_behind_gates", f"{sum(behind_gates.values())}"
                   + "".join(f", {count} behind {gate}" for gate, count in sorted(behind_gates.items())))
     report.figure("spare_outputs_connected", len(connected_outputs))
+    report.figure("used_spare_inputs", used_inputs)
+    report.figure("used_spare_problems", len(used_problems))
     if off_tie:
         report.fail("spare_inputs", f"{len(off_tie)} of {inputs} spare inputs not on a tie of their group: "
                     f"{listed(off_tie)}")
@@ -309,6 +384,8 @@ def main(report):
                     f"{listed(clock_problems)}")
     if connected_outputs:
         report.fail("spare_outputs", f"{len(connected_outputs)} spare outputs connected: {listed(connected_outputs)}")
+    if used_problems:
+        report.fail("used", f"{len(used_problems)} faults on used spares: {listed(used_problems)}")
 
     # ------------------------------------------------------------------------------
     # Placement against the fixed list

@@ -13,8 +13,10 @@ import checklib
 
 parser = argparse.ArgumentParser(prog="scan_shift")
 parser.add_argument("level", choices=["part", "top"])
-parser.add_argument("database", help="placed or final database of the level")
-parser.add_argument("--partition", help="the partition's database, for a top")
+parser.add_argument("database", help="placed or routed database of the level")
+parser.add_argument("--partition", help="the partition's placed or routed database, for a top")
+parser.add_argument("--lengths", help="TSV of each chain's ports and flops, written when every chain passes")
+parser.add_argument("--used", help="spares that a metal-only change of the level took into use")
 parser.add_argument("--out", default="build/checks/scan_shift")
 parser.add_argument("--threads", type=int, default=4)
 arguments = parser.parse_args()
@@ -22,6 +24,7 @@ arguments = parser.parse_args()
 HERE = os.path.dirname(os.path.abspath(__file__))
 FLUSH_MARGIN = 16
 PATTERN_BITS = 256
+LENGTH_COLUMNS = ["chain", "scan_in", "scan_out", "flops"]
 
 
 def command(report, label, argv, log):
@@ -39,6 +42,8 @@ def main(report):
     level = targets[arguments.level]
     out = os.path.join(arguments.out, arguments.level)
     os.makedirs(out, exist_ok=True)
+    if arguments.lengths and os.path.exists(arguments.lengths):
+        os.remove(arguments.lengths)
 
     # ------------------------------------------------------------------------------
     # Netlists and traced chains
@@ -59,16 +64,18 @@ def main(report):
                 os.remove(stale)
         command(report, f"netlist of {name}",
                 ["openroad", "-python", "-no_splash", "-exit", os.path.join(HERE, "scan_netlist.py"),
-                 name, database, netlist, summary], os.path.join(out, f"netlist_{name}.log"))
+                 name, database, netlist, summary] + ([arguments.used] if arguments.used and name == arguments.level else []),
+                os.path.join(out, f"netlist_{name}.log"))
         with open(checklib.require_file(summary, "chain summary")) as handle:
             summaries[name] = json.load(handle)
         netlists.append(netlist)
     own = summaries[arguments.level]
 
-    expected = {}
+    expected, ends = {}, {}
     for entry in level["scan"]["chains"]:
         port = entry["port"]
         chain = own["chains"][str(port)]
+        ends[port] = chain["end"]
         length = chain["flops"]
         inversions = chain["inversions"]
         problem = chain["problem"]
@@ -79,6 +86,8 @@ def main(report):
             problem = problem or inner["problem"]
         if problem:
             report.fail(f"chain_{port}", f"the netlist walk finds it broken ({problem})")
+        elif chain["end"] != f"scan_out[{port}]":
+            report.fail(f"chain_{port}", f"the netlist walk ends at {chain['end']}, not scan_out[{port}]")
         expected[port] = (length, inversions % 2)
     longest = max(length for length, _ in expected.values())
     report.figure("scan_flops_walked", sum(length for length, _ in expected.values()))
@@ -177,6 +186,7 @@ def main(report):
     for port, (length, parity) in sorted(expected.items()):
         delays = [delay for delay in range(1, flush + 1) if arrives_after(port, delay, parity)]
         measured = delays[0] if len(delays) == 1 else None
+        report.figure(f"chain_{port}", f"scan_in[{port}] to {ends[port] or 'no port'}, {length} flops")
         report.figure(f"chain_{port}_length", length)
         report.figure(f"chain_{port}_arrival", measured if measured is not None else "none")
         if measured is None:
@@ -187,6 +197,16 @@ def main(report):
         report.fail("scan_flops", f"the chains hold {sum(length for length, _ in expected.values())} of "
                     f"{scan_flops} scan flops")
     report.figure("shift_cycles", cycles)
+
+    # Lengths for the hand-off, only from chains that shifted intact
+    if arguments.lengths and not report.misses:
+        with open(arguments.lengths, "w") as handle:
+            handle.write("\t".join(LENGTH_COLUMNS) + "\n")
+            for port, (length, _) in sorted(expected.items()):
+                handle.write(f"{port}\tscan_in[{port}]\t{ends[port]}\t{length}\n")
+        report.figure("lengths", arguments.lengths)
+    elif arguments.lengths:
+        report.figure("lengths", f"{arguments.lengths} not written, a chain fails")
 
 
 checklib.run("scan_shift", main)

@@ -9,11 +9,15 @@ from png import write_png
 
 
 class Picture:
-    def __init__(self, db_path, width):
+    def __init__(self, db_path, width, window=None):
         self.database = odb.dbDatabase.create()
         odb.read_db(self.database, db_path)
         self.block = self.database.getChip().getBlock()
         self.die = self.block.getDieArea()
+        # A window in um draws part of the die
+        if window:
+            dbu = self.block.getDbUnitsPerMicron()
+            self.die = odb.Rect(*(round(value * dbu) for value in window))
         self.width = width
         self.scale = width / self.die.dx()
         self.height = int(self.die.dy() * self.scale) + 1
@@ -24,6 +28,8 @@ class Picture:
         right = min(self.width, int((x2 - self.die.xMin()) * self.scale) + 1 + grow)
         bottom = max(0, int((y1 - self.die.yMin()) * self.scale) - grow)
         top = min(self.height, int((y2 - self.die.yMin()) * self.scale) + 1 + grow)
+        if left >= right or bottom >= top:
+            return
         self.image[self.height - top:self.height - bottom, left:right] = colour
 
     def fill_box(self, box, colour, grow=0):

@@ -50,6 +50,20 @@ step() {
   grep -E '^(lef|liberty|netlist|sdc|gds|spares) |^Found .* drivers' "$log"
 }
 
+# Views of a metal-only change, where the hand-off carries them
+lengths=$folder/$design.scan_lengths.tsv
+if [ -e "$lengths" ]; then
+  [ "$(head -n 1 "$lengths")" = "$(printf 'chain\tscan_in\tscan_out\tflops')" ] && [ "$(wc -l < "$lengths")" -gt 1 ] \
+    || fail "$lengths lacks its header or its chains"
+  echo "scan     $design: $(($(wc -l < "$lengths") - 1)) chains, $(awk -F'\t' 'NR > 1 {sum += $4} END {print sum}' "$lengths") flops"
+fi
+masks=$folder/$design.masks.rpt
+if [ -e "$masks" ]; then
+  grep -qx "verdict: PASS" "$masks" && tail -n 1 "$masks" | grep -q "^changed masks: " \
+    || fail "$masks is no passing mask comparison"
+  echo "masks    $design: $(tail -n 1 "$masks")"
+fi
+
 export HANDOFF_FOLDER=$folder HANDOFF_DESIGN=$design HANDOFF_BLOCKS="${blocks[*]}"
 step views   openroad -no_splash -no_init -exit "$here/views.tcl"
 step netlist openroad -no_splash -no_init -exit "$here/netlist.tcl"

@@ -12,6 +12,7 @@ sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "../
 import checklib  # noqa: E402
 
 source, out_dir = sys.argv[1:3]
+chosen = sys.argv[3:]
 liberty = os.path.expandvars("$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib")
 os.makedirs(out_dir, exist_ok=True)
 keep = []
@@ -77,6 +78,8 @@ def spare_on_chain(block):
 
 with open(os.path.join(out_dir, "expected.txt"), "w") as expected:
     for damage in (enable_tied_low, flop_skipped, chain_cut, spare_on_chain):
+        if chosen and damage.__name__ not in chosen:
+            continue
         design, block = load()
         miss = damage(block)
         path = os.path.join(out_dir, f"{damage.__name__}.odb")

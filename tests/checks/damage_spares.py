@@ -40,7 +40,7 @@ def groups(block):
 
 
 # ------------------------------------------------------------------------------
-# Damages: each names the miss that must be reported
+# Damages: each names the miss that must be reported and any used list
 # ------------------------------------------------------------------------------
 def input_floating(block):
     members = groups(block)[min(groups(block))]
@@ -60,6 +60,65 @@ def group_removed(block):
     return "fixed_list"
 
 
+def unlock(net):
+    net.setDoNotTouch(False)
+    return net
+
+
+def functional_load(block):
+    """Input A of a functional NAND on a net that a functional cell drives."""
+    for inst in block.getInsts():
+        if inst.getMaster().getName() != "sg13g2_nand2_1" or pattern.fullmatch(checklib.plain_name(inst.getName())):
+            continue
+        net = inst.findITerm("A").getNet()
+        drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()] if net else []
+        if len(drivers) == 1 and not pattern.fullmatch(checklib.plain_name(drivers[0].getInst().getName())):
+            return inst.findITerm("A")
+    raise RuntimeError(f"{source} has no functional NAND input to move")
+
+
+def write_used(name, instances):
+    path = os.path.join(out_dir, f"{name}.tsv")
+    with open(path, "w") as handle:
+        handle.write("instance\tfunction\n")
+        for instance, function in instances:
+            handle.write(f"{checklib.plain_name(instance.getName())}\t{function}\n")
+    return f"{name}.tsv"
+
+
+def buffer_inserted(block):
+    # A spare buffer put in front of one functional load, as a fix would
+    buffer = groups(block)[min(groups(block))]["buffer"]
+    load = functional_load(block)
+    source_net = unlock(load.getNet())
+    buffer.findITerm("A").disconnect()
+    buffer.findITerm("A").connect(source_net)
+    output = odb.dbNet.create(block, "damage_spare_buffer_output")
+    buffer.findITerm("X").connect(output)
+    load.disconnect()
+    load.connect(output)
+    write_used("used_buffer", [(buffer, "buffer in front of a NAND input")])
+    return "spare_outputs"
+
+
+def used_flop_gated(block):
+    # A used flop still needs the ungated clock: listing it exempts only its data pins
+    flop = groups(block)[max(groups(block))]["flop"]
+    gates = checklib.load_targets()["kit"]["clock_gates"]
+    gated = [inst.findITerm(gates[inst.getMaster().getName()][1]).getNet() for inst in block.getInsts()
+             if inst.getMaster().getName() in gates and not pattern.fullmatch(checklib.plain_name(inst.getName()))]
+    gated = [net for net in gated if net is not None]
+    if not gated:
+        raise RuntimeError(f"{source} has no functional clock gate")
+    output = odb.dbNet.create(block, "damage_spare_flop_output")
+    flop.findITerm("Q").connect(output)
+    flop.findITerm("D").disconnect()
+    flop.findITerm("D").connect(output)
+    flop.findITerm("CLK").disconnect()
+    flop.findITerm("CLK").connect(unlock(gated[0]))
+    return "spare_clock " + write_used("used_flop", [(flop, "toggle flop on a gated clock")])
+
+
 def spare_moved(block):
     inst = groups(block)[min(groups(block))]["buffer"]
     x, y = inst.getLocation()
@@ -71,7 +130,7 @@ def spare_moved(block):
 
 
 with open(os.path.join(out_dir, "expected.txt"), "w") as expected:
-    for damage in (input_floating, group_removed, spare_moved):
+    for damage in (input_floating, group_removed, spare_moved, buffer_inserted, used_flop_gated):
         database, block = load()
         miss = damage(block)
         path = os.path.join(out_dir, f"{damage.__name__}.odb")

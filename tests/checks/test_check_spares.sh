@@ -28,9 +28,38 @@ echo "passed $database"
 rm -rf "$out/databases"
 openroad -python -no_splash -exit tests/checks/damage_spares.py "$database" "$out/databases" \
   > "$out/damage.log" 2>&1 || { tail -n 20 "$out/damage.log"; echo "FAIL damage"; exit 1; }
-while read -r damage miss; do
-  expect_fail "$damage" "$miss" $check "$level" "$out/databases/$damage.odb" "$fixed_list" --targets "$targets"
+while read -r damage miss used; do
+  expect_fail "$damage" "$miss" $check "$level" "$out/databases/$damage.odb" "$fixed_list" --targets "$targets" \
+    ${used:+--used "$out/databases/$used"}
 done < "$out/databases/expected.txt"
+
+# ------------------------------------------------------------------------------
+# Used spares
+# ------------------------------------------------------------------------------
+used="$out/databases/used_buffer.tsv"
+if ! $check "$level" "$out/databases/buffer_inserted.odb" "$fixed_list" --targets "$targets" --used "$used" \
+    > "$out/buffer_inserted_listed.log" 2>&1; then
+  echo "MISSED buffer_inserted_listed: a listed buffer in use fails ($(grep -m 1 '^FAIL' "$out/buffer_inserted_listed.log"))"
+  missed=$((missed + 1))
+elif ! grep -q "^spares_used sg13g2_buf_1 *1$" "$out/buffer_inserted_listed.log"; then
+  echo "MISSED buffer_inserted_listed: no figure of one used sg13g2_buf_1"
+  missed=$((missed + 1))
+else
+  echo "passed buffer_inserted_listed"
+fi
+expect_fail used_output_free "used: 1 faults" $check "$level" "$database" "$fixed_list" --targets "$targets" \
+  --used "$used"
+{ printf 'instance\tfunction\n'; printf 'spare_999_buffer\tno such spare\n'; } > "$out/used_unknown.tsv"
+expect_fail used_unknown "used: 1 listed names" $check "$level" "$database" "$fixed_list" --targets "$targets" \
+  --used "$out/used_unknown.tsv"
+{ cat "$used"; tail -n 1 "$used"; } > "$out/used_twice.tsv"
+expect_fail used_twice "check_spares: could not run" $check "$level" "$out/databases/buffer_inserted.odb" \
+  "$fixed_list" --targets "$targets" --used "$out/used_twice.tsv"
+{ cat "$used"; cut -f 1 "$used" | tail -n 1; } > "$out/used_unparsable.tsv"
+expect_fail used_unparsable "check_spares: could not run" $check "$level" "$out/databases/buffer_inserted.odb" \
+  "$fixed_list" --targets "$targets" --used "$out/used_unparsable.tsv"
+expect_fail used_headless "check_spares: could not run" $check "$level" "$out/databases/buffer_inserted.odb" \
+  "$fixed_list" --targets "$targets" --used "$fixed_list"
 
 # ------------------------------------------------------------------------------
 # Inputs that cannot be read
