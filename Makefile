@@ -39,7 +39,8 @@ CI_THREADS      := 4
 # hashes sources alone), so that a build folder of one's own never disturbs
 # another's. Stamps are computed under make -n too: a dry run lists the stages
 # whose own inputs changed, and the stages after them rerun only if that
-# output changes.
+# output changes. Each process hashes into a file of its own, so that makes
+# side by side, as make signoff's steps are, recompute a stamp safely.
 STAMPS  := build/stamps
 DRY_RUN  = $(findstring n,$(firstword -$(MAKEFLAGS)))
 
@@ -47,8 +48,8 @@ DRY_RUN  = $(findstring n,$(firstword -$(MAKEFLAGS)))
 # file may not be built yet), the stamp, its input files
 export STAMP_SCRIPT := set -eo pipefail; missing=$$1; stamp=$$2; shift 2; \
   for file; do test -e "$$file" || { echo "$$stamp: no input $$file"; exit $$missing; }; done; \
-  cat "$$@" | sha256sum > $$stamp.new; \
-  if cmp -s $$stamp.new $$stamp; then rm $$stamp.new; else mv $$stamp.new $$stamp; echo "inputs changed: $$stamp"; fi
+  new=$$stamp.new.$$$$; cat "$$@" | sha256sum > $$new; \
+  if cmp -s $$new $$stamp; then rm $$new; else mv $$new $$stamp; echo "inputs changed: $$stamp"; fi
 
 # Stamp $(1) over the files $(2), after making $(3). A % in $(2) stands for
 # the stem of a pattern stamp.
@@ -227,22 +228,29 @@ define mode_sdc
 endef
 
 # Hand-off files of design $(1), and the read-back's scripts
-HANDOFF_FILES = $(1).gds $(1).lef $(1).v $(1).func.sdc $(1).shift.sdc $(1).spares.tsv \
+HANDOFF_FILES = $(HANDOFF_EXTRA_$(1)) $(1).gds $(1).lef $(1).v $(1).func.sdc $(1).shift.sdc $(1).spares.tsv \
                 $(foreach corner,slow typ fast,$(1)_$(corner).lib $(1)_$(corner).spef)
 HANDOFF_CHECK = scripts/handoff/check.sh scripts/handoff/gds.py scripts/handoff/spare_list.py \
                 $(call tcl_inputs,scripts/handoff/views.tcl scripts/handoff/netlist.tcl)
 
+# The top's scan chain lengths, and with the metal-only flow the masks that
+# the change alters, from their checks
+HANDOFF_EXTRA_acq_top = acq_top.scan_lengths.tsv $(if $(filter metal_eco,$(TOP_FLOW)),acq_top.masks.rpt)
+HANDOFF_SOURCE_acq_top.scan_lengths.tsv = $(TOP_BUILD)/scan_lengths.tsv
+HANDOFF_SOURCE_acq_top.masks.rpt        = $(TOP_BUILD)/reports/masks.rpt
+
 # Hand-off of design $(1) from build folder $(2) into $(3), with the Liberty
-# $(4) for its mode constraints and the hand-off folders $(5) of the hardened
-# blocks it places
+# $(4) for its mode constraints, the hand-off folders $(5) of the hardened
+# blocks it places and the used-spare list argument $(6)
 define handoff_level
 	mkdir -p $(3)
 	rm -f $(3)/$(1).sha256 $(addprefix $(3)/,$(call HANDOFF_FILES,$(1)))
 	cp $(2)/6_final.gds $(3)/$(1).gds
 	cp $(2)/$(1).lef $(2)/$(1)_slow.lib $(2)/$(1)_typ.lib $(2)/$(1)_fast.lib $(3)/
 	cp $(2)/6_final.v $(3)/$(1).v
+	$(foreach file,$(HANDOFF_EXTRA_$(1)),cp $(HANDOFF_SOURCE_$(file)) $(3)/$(file);)
 	for corner in slow typ fast; do cp $(2)/6_final_$$corner.spef $(3)/$(1)_$$corner.spef; done
-	openroad -python -no_splash -exit scripts/handoff/spare_list.py write $(2)/6_final.odb $(3)/$(1).spares.tsv
+	openroad -python -no_splash -exit scripts/handoff/spare_list.py write $(2)/6_final.odb $(3)/$(1).spares.tsv $(6)
 	$(call mode_sdc,$(2)/6_final.odb,$(4),$(2)/6_final_slow.spef,constraints/$(1).func.sdc,$(3)/$(1).func.sdc)
 	$(call mode_sdc,$(2)/6_final.odb,$(4),$(2)/6_final_slow.spef,constraints/$(1).shift.sdc,$(3)/$(1).shift.sdc)
 	scripts/handoff/check.sh $(1) $(3) $(2)/logs/handoff $(5)
@@ -266,7 +274,8 @@ $(PART_HANDOFF)/acq_part.sha256: $(PART_STAMPS)/handoff.sha
 	$(call handoff_level,acq_part,$(PART_BUILD),$(PART_HANDOFF),$(PART_SDC_LIBERTY))
 
 # The top's netlist is read back with the partition's hand-off views
-TOP_HANDOFF_INPUTS = $(TOP_BUILD)/6_final.gds $(TOP_VIEWS_OUT) $(TOP_BUILD)/6_final.v \
+TOP_HANDOFF_INPUTS = $(foreach file,$(HANDOFF_EXTRA_acq_top),$(HANDOFF_SOURCE_$(file))) \
+                     $(TOP_BUILD)/6_final.gds $(TOP_VIEWS_OUT) $(TOP_BUILD)/6_final.v \
                      $(foreach corner,slow typ fast,$(TOP_BUILD)/6_final_$(corner).spef) \
                      $(TOP_BUILD)/6_final.odb constraints/acq_top.func.sdc constraints/acq_top.shift.sdc \
                      $(call tcl_inputs,flow/common/mode_sdc.tcl) $(TOP_SDC_LIBERTY) $(HANDOFF_CHECK) \
@@ -275,7 +284,7 @@ $(eval $(call content_stamp,$(TOP_STAMPS)/handoff.sha,$(TOP_HANDOFF_INPUTS),\
   $(TOP_BUILD)/6_final.gds $(TOP_VIEWS_OUT) $(PART_HANDOFF)/acq_part.sha256))
 
 $(TOP_HANDOFF)/acq_top.sha256: $(TOP_STAMPS)/handoff.sha
-	$(call handoff_level,acq_top,$(TOP_BUILD),$(TOP_HANDOFF),$(TOP_SDC_LIBERTY),$(PART_HANDOFF))
+	$(call handoff_level,acq_top,$(TOP_BUILD),$(TOP_HANDOFF),$(TOP_SDC_LIBERTY),$(PART_HANDOFF),$(TOP_USED))
 
 # Read-back alone, of a hand-off folder as it stands; it writes only its logs
 HANDOFF_DIR  ?= build/handoff
@@ -325,7 +334,8 @@ CHECK_ODB = openroad -python -no_splash -exit
 
 .PHONY: check-abstract-antenna-part check-abstract-antenna-top check-abstract-antenna-test \
         check-abstract-top check-floorplan-part check-floorplan-part-routed check-floorplan-top check-scan-part check-scan-top \
-        check-clock-part check-clock-flat check-flat-timing check-tm2 check-spares-part check-spares-top check-tests
+        check-clock-part check-clock-flat check-flat-timing check-tm2 check-spares-part check-spares-top check-tests \
+        check-spares-top-test top-masks-test
 
 check-floorplan-part: build/part/3_place.odb
 	$(CHECK) check_floorplan $(CHECK_ODB) scripts/checks/check_floorplan.py part build/part/3_place.odb
@@ -334,14 +344,22 @@ check-floorplan-part: build/part/3_place.odb
 check-floorplan-part-routed: build/part/6_final.odb
 	$(CHECK) check_floorplan $(CHECK_ODB) scripts/checks/check_floorplan.py part build/part/6_final.odb
 
-check-floorplan-top: build/top/placed.odb
-	$(CHECK) check_floorplan $(CHECK_ODB) scripts/checks/check_floorplan.py top build/top/placed.odb
+# The metal-only flow keeps release 1.3's placement, which its own tree holds
+TOP_PLACED_DB = $(if $(filter metal_eco,$(TOP_FLOW)),$(BASE_TOP),build/top)/placed.odb
+TOP_FIXED     = $(if $(filter metal_eco,$(TOP_FLOW)),$(BASE_TOP),build/top)/spares_fixed.tsv
+TOP_USED      = $(if $(filter metal_eco,$(TOP_FLOW)),--used build/top/spares_used.tsv)
+
+check-floorplan-top: $(if $(filter metal_eco,$(TOP_FLOW)),,build/top/placed.odb)
+	$(CHECK) check_floorplan $(CHECK_ODB) scripts/checks/check_floorplan.py top $(TOP_PLACED_DB)
 
 check-scan-part: build/part/3_place.odb
-	$(CHECK) scan_shift python3 scripts/checks/scan_shift.py part build/part/3_place.odb
+	$(CHECK) scan_shift python3 scripts/checks/scan_shift.py part build/part/3_place.odb --lengths build/part/scan_lengths.tsv
 
-check-scan-top: build/top/placed.odb build/part/3_place.odb
-	$(CHECK) scan_shift python3 scripts/checks/scan_shift.py top build/top/placed.odb --partition build/part/3_place.odb
+# The top's chains on its routed database, used spares included, with their
+# lengths for the hand-off
+check-scan-top: build/top/6_final.odb build/part/6_final.odb
+	$(CHECK) scan_shift python3 scripts/checks/scan_shift.py top build/top/6_final.odb \
+	  --partition build/part/6_final.odb --lengths build/top/scan_lengths.tsv $(TOP_USED)
 
 check-clock-part:
 	$(CHECK) check_clock python3 scripts/checks/check_clock.py db part build/part/6_final.odb --spef 'build/part/6_final_{corner}.spef'
@@ -382,10 +400,46 @@ check-spares-part:
 	$(CHECK) check_spares $(CHECK_ODB) scripts/checks/check_spares.py part build/part/6_final.odb build/part/spares_fixed.tsv
 
 check-spares-top:
-	$(CHECK) check_spares $(CHECK_ODB) scripts/checks/check_spares.py top build/top/6_final.odb build/top/spares_fixed.tsv
+	$(CHECK) check_spares $(CHECK_ODB) scripts/checks/check_spares.py top build/top/6_final.odb $(TOP_FIXED) $(TOP_USED)
 
 check-tests:
 	for test in tests/checks/test_*.sh; do $$test || exit 1; done
+
+# The spare check on the changed top must fail once a used spare is left
+# off the list
+check-spares-top-test:
+	@mkdir -p build/checks/spares_top
+	sed 2d build/top/spares_used.tsv > build/checks/spares_top/spares_used_short.tsv
+	if $(CHECK) check_spares $(CHECK_ODB) scripts/checks/check_spares.py top build/top/6_final.odb $(TOP_FIXED) \
+	    --used build/checks/spares_top/spares_used_short.tsv > build/checks/spares_top/short.log 2>&1; then \
+	  echo "MISSED check-spares-top-test: the check passes with $$(sed -n 2p build/top/spares_used.tsv | cut -f1) unlisted"; \
+	  exit 1; \
+	fi
+	grep -m 1 "^FAIL spare_outputs" build/checks/spares_top/short.log \
+	  || { echo "MISSED check-spares-top-test: no spare_outputs failure"; tail -n 5 build/checks/spares_top/short.log; exit 1; }
+
+# Picture of the used spares and the rerouted nets over the top's spine
+.PHONY: top-eco-picture
+top-eco-picture:
+	PYTHONPATH=scripts/diagnostics openroad -python -no_splash -exit scripts/diagnostics/eco_picture.py \
+	  --db build/top/6_final.odb --used build/top/spares_used.tsv --report build/top/reports/metal_eco.rpt \
+	  --window 600 900 1800 1350 --png build/top/reports/metal_eco.png
+
+# The mask comparison on damaged copies of release 1.3's GDS
+top-masks-test:
+	tests/checks/test_compare_masks.sh $(BASE_TOP)/6_final.gds acq_top
+
+# Masks of the metal-only change: release 1.3's GDS against this one's,
+# layer by layer. The held masks and every base layer must be unchanged.
+# The report is a hand-off view.
+TOP_HELD_MASKS = Via3 Metal4 Via4 Metal5 TopVia1 TopMetal1 TopVia2 TopMetal2
+KLAYOUT_PYTHON = $(or $(PYTHON_EXE),python3)
+
+.PHONY: top-masks
+top-masks:
+	@mkdir -p $(TOP_BUILD)/reports
+	$(CHECK) compare_masks $(KLAYOUT_PYTHON) scripts/checks/compare_masks.py $(BASE_TOP)/6_final.gds \
+	  $(TOP_BUILD)/6_final.gds acq_top --held $(TOP_HELD_MASKS) --report $(TOP_BUILD)/reports/masks.rpt
 
 # Partition-pin diodes that the routed top's antenna check still needs, with
 # the partition's abstract declaring its antenna areas; a figure, no verdict
@@ -410,29 +464,84 @@ antenna-strict: build/top/6_final.gds build/part/6_final.def build/top/6_final.d
 # ------------------------------------------------------------------------------
 # Sign-off: both levels to GDS, the command, then the own checks
 # ------------------------------------------------------------------------------
-# Every step runs even when an earlier one fails, so that one run lists every
-# miss; the target fails if any step did. The partition is signed off first,
-# since the top's levels check reads its result.
+# make signoff builds and judges both levels side by side. Each step below
+# runs once its inputs are built and records pass or fail without stopping
+# the others, so that one run lists every miss; the target fails if any step
+# did. The top's sign-off run follows the partition's, whose result its
+# levels check reads. The top's database does not need the partition, but
+# its GDS merges the partition's GDS.
 SIGNOFF_OUT   := build/signoff
-SIGNOFF_STEPS  = signoff-part signoff-top part-rules top-rules check-floorplan-part-routed check-floorplan-top \
-                 check-scan-part check-scan-top check-clock-part check-clock-flat check-flat-timing \
-                 check-tm2 check-abstract-top check-abstract-antenna-part check-abstract-antenna-top \
-                 check-abstract-antenna-test check-spares-part check-spares-top fourstate
+SIGNOFF_STEP  := build/signoff_steps
+SIGNOFF_JOBS  := 6
+SIGNOFF_STEPS  = part-build top-database top-build signoff-part signoff-top part-rules top-rules \
+                 check-floorplan-part-routed check-floorplan-top check-scan-part check-scan-top \
+                 check-clock-part check-clock-flat check-flat-timing check-tm2 check-abstract-top \
+                 check-abstract-antenna-part check-abstract-antenna-top check-abstract-antenna-test \
+                 check-spares-part check-spares-top check-spares-top-test top-masks top-masks-test \
+                 top-netlist-compare antenna-strict fourstate
 
-.PHONY: signoff signoff-build signoff-part signoff-top
-signoff: signoff-build
-	@failed=""; \
-	for step in $(SIGNOFF_STEPS); do \
-	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+.PHONY: signoff signoff-steps signoff-part signoff-top part-build top-database top-build
+signoff:
+	@rm -rf $(SIGNOFF_STEP) && mkdir -p $(SIGNOFF_STEP)
+	@$(MAKE) --no-print-directory -j $(SIGNOFF_JOBS) signoff-steps
+	@failed=$$(grep -l fail $(SIGNOFF_STEP)/*.result | xargs -r -n1 basename | sed 's/\.result$$//' | tr '\n' ' '); \
+	count=$$(ls $(SIGNOFF_STEP)/*.result | wc -l); \
+	if [ "$$count" -ne $(words $(SIGNOFF_STEPS)) ]; then echo "signoff: $$count of $(words $(SIGNOFF_STEPS)) steps ran"; exit 1; fi; \
+	if [ -n "$$failed" ]; then echo "signoff: failed: $$failed"; exit 1; fi; \
 	echo "signoff: every step passed"
 
-# The partition is built and its views copied into views/acq_part before the
-# top starts, so that the top reads the rebuilt partition's views
-signoff-build:
+signoff-steps: $(addprefix signoff-step-,$(SIGNOFF_STEPS))
+
+# A step's result, pass or fail, with its log in build/signoff_steps
+signoff-step-%:
+	@mkdir -p $(SIGNOFF_STEP)
+	@echo "signoff: $* started $$(date +%H:%M:%S)"
+	@if $(MAKE) --no-print-directory $* $(if $(filter top-database top-build,$*),,BASE_BUILD=0) \
+	    > $(SIGNOFF_STEP)/$*.log 2>&1; then \
+	  echo pass > $(SIGNOFF_STEP)/$*.result; echo "signoff: $* passed $$(date +%H:%M:%S)"; \
+	else \
+	  echo fail > $(SIGNOFF_STEP)/$*.result; echo "signoff: $* FAILED $$(date +%H:%M:%S), log $(SIGNOFF_STEP)/$*.log"; \
+	fi
+
+# Order of the steps
+PART_BUILT = signoff-step-part-build
+TOP_BUILT  = signoff-step-top-build
+signoff-step-top-build:                     signoff-step-part-build signoff-step-top-database
+signoff-step-signoff-part:                  $(PART_BUILT)
+signoff-step-signoff-top:                   $(TOP_BUILT) signoff-step-signoff-part
+signoff-step-part-rules:                    $(PART_BUILT)
+signoff-step-top-rules:                     $(TOP_BUILT)
+signoff-step-check-floorplan-part-routed:   $(PART_BUILT)
+signoff-step-check-floorplan-top:           $(TOP_BUILT)
+signoff-step-check-scan-part:               $(PART_BUILT)
+signoff-step-check-scan-top:                $(TOP_BUILT)
+signoff-step-check-clock-part:              $(PART_BUILT)
+signoff-step-check-clock-flat:              $(TOP_BUILT)
+signoff-step-check-flat-timing:             $(TOP_BUILT)
+signoff-step-check-tm2:                     $(TOP_BUILT)
+signoff-step-check-abstract-top:            $(TOP_BUILT)
+signoff-step-check-abstract-antenna-part:   $(PART_BUILT)
+signoff-step-check-abstract-antenna-top:    $(TOP_BUILT)
+signoff-step-check-abstract-antenna-test:   $(TOP_BUILT)
+signoff-step-check-spares-part:             $(PART_BUILT)
+signoff-step-check-spares-top:              $(TOP_BUILT)
+signoff-step-top-masks:                     $(TOP_BUILT)
+signoff-step-top-masks-test:                $(TOP_BUILT)
+signoff-step-check-spares-top-test:         $(TOP_BUILT)
+signoff-step-top-netlist-compare:           signoff-step-top-database
+signoff-step-antenna-strict:                $(TOP_BUILT)
+
+# The partition with its views copied into views/acq_part
+part-build:
 	$(MAKE) --no-print-directory part-final views
-	$(MAKE) --no-print-directory top-final
+
+# The top's final database and synthesised netlist, with release 1.3's base
+top-database: $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/synth.v
+
+# Release 1.3's GDS first, alone in its tree, then this folder's GDS and views
+top-build:
+	$(MAKE) --no-print-directory base-gds
+	$(MAKE) --no-print-directory BASE_BUILD=0 top-final top-views
 
 signoff-part:
 	signoff run signoff/acq_part.toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/acq_part

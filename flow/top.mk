@@ -110,7 +110,91 @@ $(eval $(call top_step,$(TOP_BUILD)/eco3.odb,flow/top/eco.tcl,eco3,$(TOP_BUILD)/
 $(eval $(call top_step,$(TOP_BUILD)/trunk_repair.odb,flow/top/trunk_repair.tcl,trunk_repair,$(TOP_BUILD)/eco3.odb))
 $(eval $(call top_step,$(TOP_BUILD)/trunk_signals.odb,flow/top/trunk_signals.tcl,trunk_signals,$(TOP_BUILD)/trunk_repair.odb))
 
+# ------------------------------------------------------------------------------
+# Final database
+# ------------------------------------------------------------------------------
+# Release 1.4 is a metal-only change on release 1.3's routed top
+# (TOP_FLOW = metal_eco). TOP_FLOW = full ends this commit's own stages in the
+# final database instead, for a release that may change base layers.
+TOP_FLOW ?= metal_eco
+
+ifeq ($(TOP_FLOW),metal_eco)
+$(eval $(call top_step,$(TOP_BUILD)/6_final.odb,flow/top/final.tcl,6_final,$(TOP_BUILD)/metal_eco.odb,,\
+  TOP_FINAL_FROM=metal_eco))
+else ifeq ($(TOP_FLOW),full)
 $(eval $(call top_step,$(TOP_BUILD)/6_final.odb,flow/top/final.tcl,6_final,$(TOP_BUILD)/trunk_signals.odb))
+else
+$(error TOP_FLOW is metal_eco or full, not $(TOP_FLOW))
+endif
+
+# ------------------------------------------------------------------------------
+# Release 1.3's top, the base of the metal-only change
+# ------------------------------------------------------------------------------
+# Release 1.3's own commit builds it, with its RTL, flow and repair rounds,
+# in a tree of its own under build/base, from the partition of this build
+# folder, whose files equal release 1.3's. A clone without that commit
+# (a shallow one) stops here.
+BASE_COMMIT := edc6b21c23e701d86c68b570cb2aa1702d93effc
+BASE_TREE   := build/base
+BASE_TOP    := $(BASE_TREE)/build/top
+BASE_MAKE    = $(MAKE) --no-print-directory -C $(BASE_TREE) PART_BUILD=$(abspath $(PART_BUILD))
+
+# Release 1.3's tree keeps its own stamps, which are not safe against two
+# makes at once, so only the targets base-database and base-gds enter it.
+# BASE_BUILD = 0 reads its files as they stand: make signoff's steps after
+# the build pass it.
+BASE_BUILD ?= 1
+BASE_FIRST  = $(if $(filter 0,$(BASE_BUILD)),,base-database)
+
+.PHONY: base-tree base-database base-gds
+base-tree:
+	@git cat-file -e $(BASE_COMMIT)^{commit} 2>/dev/null \
+	  || { echo "base: this clone lacks release 1.3's commit $(BASE_COMMIT); clone the full history"; exit 1; }
+	@if [ "$$(cat $(BASE_TREE)/.base_commit 2>/dev/null)" != $(BASE_COMMIT) ]; then \
+	  echo "base: release 1.3's tree from $(BASE_COMMIT)"; \
+	  rm -rf $(BASE_TREE) && mkdir -p $(BASE_TREE) && git archive $(BASE_COMMIT) | tar -x -C $(BASE_TREE) \
+	  && echo $(BASE_COMMIT) > $(BASE_TREE)/.base_commit; \
+	fi
+
+base-database: base-tree
+	+$(BASE_MAKE) build/top/6_final.odb
+
+# The base's GDS merges this folder's partition GDS, which must exist
+base-gds: base-tree
+	+$(BASE_MAKE) build/top/6_final.gds
+
+# ------------------------------------------------------------------------------
+# Metal-only change
+# ------------------------------------------------------------------------------
+# The patch (TOP_ECO_PATCH) rewires spare cells of release 1.3's final
+# database, which the stage reads as its start
+TOP_ECO_PATCH = flow/top/metal_eco_1_4.tcl
+
+$(eval $(call content_stamp,$(TOP_STAMPS)/metal_eco.sha,$(call tcl_inputs,flow/top/metal_eco.tcl) $(TOP_ECO_PATCH) \
+  $(BASE_TOP)/6_final.odb $(TOP_VIEW_LIBERTY),$(BASE_FIRST)))
+$(TOP_BUILD)/metal_eco.odb: $(TOP_STAMPS)/metal_eco.sha
+	$(call top_stage,flow/top/metal_eco.tcl,metal_eco,TOP_ECO_BASE=$(BASE_TOP)/6_final.odb TOP_ECO_PATCH=$(TOP_ECO_PATCH))
+
+# Changed registers and their new logic, between release 1.3's synthesised
+# netlist and this commit's, down to nets of release 1.3's final database
+TOP_NETLIST_DB = env NETLIST=$(1) NETLIST_DB=$(2) PART_VIEWS=$(PART_VIEWS) \
+                 openroad -no_splash -no_init -exit scripts/eco/netlist_db.tcl > $(2).log 2>&1 \
+                 || { tail -n 20 $(2).log; exit 1; }
+
+$(eval $(call content_stamp,$(TOP_STAMPS)/netlist_compare.sha,scripts/eco/compare_netlists.py scripts/eco/netlist_db.tcl \
+  $(BASE_TOP)/synth.v $(TOP_BUILD)/synth.v $(BASE_TOP)/6_final.odb,$(BASE_FIRST) $(TOP_BUILD)/synth.v))
+
+.PHONY: top-netlist-compare
+top-netlist-compare: $(TOP_BUILD)/reports/netlist_compare.rpt
+
+$(TOP_BUILD)/reports/netlist_compare.rpt: $(TOP_STAMPS)/netlist_compare.sha
+	@mkdir -p $(TOP_BUILD)/reports $(TOP_BUILD)/compare
+	$(call TOP_NETLIST_DB,$(BASE_TOP)/synth.v,$(TOP_BUILD)/compare/base_synth.odb)
+	$(call TOP_NETLIST_DB,$(TOP_BUILD)/synth.v,$(TOP_BUILD)/compare/synth.odb)
+	openroad -python -no_splash -exit scripts/eco/compare_netlists.py $(TOP_BUILD)/compare/base_synth.odb \
+	  $(TOP_BUILD)/compare/synth.odb --target $(BASE_TOP)/6_final.odb \
+	  --liberty $(KIT_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib > $@.new
+	mv $@.new $@
 
 # ------------------------------------------------------------------------------
 # GDS

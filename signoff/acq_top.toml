@@ -16,6 +16,18 @@ synth = "build/top/synth.v"
 odb   = "build/top/6_final.odb"
 gds   = "build/top/6_final.gds"
 
+# ------------------------------------------------------------------------------
+# Metal-only change on release 1.3
+# ------------------------------------------------------------------------------
+# Release 1.4 rewires spare cells of release 1.3's routed top, which its own
+# commit rebuilds under build/base. Every cell, fill included, stays where it
+# was, and the held layers keep every shape.
+[frozen]
+start  = "build/base/build/top/6_final.odb"
+keep   = ["base_layers", "pins", "outline", "ports"]
+layers = ["Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+reason = "release 1.4 is a metal-only change of release 1.3 on Metal1 to Metal3"
+
 [[macro]]
 name = "RM_IHPSG13_1P_512x16_c2_bm_bist"
 

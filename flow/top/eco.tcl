@@ -104,9 +104,15 @@ estimate_parasitics -placement
 global_route -start_incremental
 repair_design -slew_margin 60 -cap_margin 40
 
-# Diodes for gates that a new buffer put behind a partition output
+# Diodes for gates that a new buffer put behind a partition output. They
+# change base layers, so they are off by default and stay out of release
+# 1.4, which keeps release 1.3's base layers: a later release that may change
+# base layers sets TOP_PARTITION_DIODES = 1 (run R29 tried them).
 source flow/top/partition_diodes.tcl
-set partition_diodes_added [partition_diodes missing]
+set partition_diodes_added 0
+if {[info exists ::env(TOP_PARTITION_DIODES)] && $::env(TOP_PARTITION_DIODES)} {
+  set partition_diodes_added [partition_diodes missing]
+}
 lassign [legalise_edit $before] changed nets
 
 # ------------------------------------------------------------------------------

@@ -5,7 +5,11 @@
 
 source flow/top/load.tcl
 source flow/common/handoff.tcl
-read_stage $top_build/trunk_signals.odb 1
+
+# The full flow ends in the trunk stages; a metal-only change ends in its
+# own stage (TOP_FINAL_FROM)
+set final_from [expr {[info exists ::env(TOP_FINAL_FROM)] ? $::env(TOP_FINAL_FROM) : "trunk_signals"}]
+read_stage $top_build/$final_from.odb 1
 
 set block [ord::get_db_block]
 set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
