@@ -17,7 +17,8 @@ R23 is the clean build of release 1.1. R24 holds the trials on release 1.1's tim
 R25 is the clean build of release 1.2. R26 holds the spare-cell trials and the first clean build
 of release 1.3, whose top was finished on a later commit. R27 is a clean build whose top stopped
 on the spare clock buffers of its repair rounds, and R28 is the clean build of release 1.3. R29
-tries the partition diodes of the repair rounds on R28's databases.
+tries the partition diodes of the repair rounds on R28's databases. R30 holds the trials of
+release 1.4's metal-only change on release 1.3's top.
 
 .. list-table::
    :header-rows: 1
@@ -414,6 +415,16 @@ tries the partition diodes of the repair rounds on R28's databases.
      - 0
      - \-
      - `R29 <r29_partition_diodes.rst>`_
+   * - R30
+     - acq_top
+     - trials of the metal-only change on release 1.3's top; T2 final stage, masks above Metal3 changed, not signed off
+     - -0.030
+     - -0.059
+     - +0.071
+     - \-
+     - 0
+     - \-
+     - `R30 <r30_metal_eco_trials.rst>`_
 
 2. Figures that are not runs
 ============================

@@ -33,6 +33,17 @@ reading of the kit's antenna deck finds one gate of its top over the ratio, whic
 passes (open items). Later commits set a diode there in the top's repair rounds (run R29) and
 are in no release.
 
+**Release 1.4, in progress.** Change C-1 of the design review adds an interrupt on
+`STATUS.SAMPLE_OVERRUN` (`IRQ_ENABLE[2]`) and makes `ID` read `0x41435132` ("ACQ2"), to be built
+in metal alone on release 1.3's routed top from its spare cells. The specification, RTL, model and
+bench are done at commit `037f42d`: the bench passes at both levels and the top's mutant bars hold.
+The metal-only layout is not: no trial of run R30
+([runs/r30_metal_eco_trials.rst](runs/r30_metal_eco_trials.rst)) reached a routed top with
+Metal4 and above unchanged, since the router rips up neighbours of the new routes on every layer.
+The patch's logic passed sign-off's `equiv` and `rtl` on trial T2. At this commit `make signoff`
+stops in the top's stage `metal_eco`, so release 1.3 stays the block to hand off, built from its
+own commit.
+
 Release 1.2 is run R25: one `make signoff`, end to end, built both levels from a clean clone of
 commit `5a6a804`, and `signoff run` ended in SIGNOFF PASS at both levels, under the release bars
 too, with all three rules passed.
@@ -104,7 +115,7 @@ documents and a comment alone. Other targets:
 
 | Target | What it does |
 |---|---|
-| `make signoff` | both levels from synthesis to GDS (the partition's views copied into views/acq_part before the top starts), `signoff run` on each, then every own check |
+| `make signoff` | both levels to GDS side by side, `signoff run` on each (the top's after the partition's) and every own check; each step's result and log in build/signoff_steps |
 | `make record-part`, `make record-top` | after `make signoff`, the figures of each level into runs/signoff.csv (`signoff run --record`; the top's run leaves out drc, whose figure is not recorded) |
 | `make release` | after the record, `signoff run --release` on both levels |
 | `make handoff` | the hand-off views of both levels, read back by their tools (section "Hand-off") |
@@ -120,6 +131,11 @@ documents and a comment alone. Other targets:
 | `make check-spares-part`, `make check-spares-top` | the spare groups of a routed level: mix, area share, reach, ties, clocks and fixed places |
 | `make check-abstract-antenna-part`, `-top`, `-test` | each abstract's antenna areas against its routed database, and the check on damaged copies |
 | `make partition-diodes` | how many diodes beside the partition pins the routed top's antenna check still needs |
+| `make base-database`, `make base-gds` | release 1.3's top, built by release 1.3's own commit in build/base, the start of the metal-only change (`TOP_FLOW = metal_eco`, the default; `TOP_FLOW = full` builds this commit's top from synthesis) |
+| `make top-netlist-compare` | the registers whose next state differs between release 1.3's synthesised netlist and this commit's, with the new logic down to nets of release 1.3's top |
+| `make top-masks`, `make top-masks-test` | the masks that differ between release 1.3's GDS and this top's, failing on a held or base layer; and the comparison on damaged copies |
+| `make check-spares-top-test` | the spare check on the changed top with one used spare left off the list, which must fail |
+| `make top-eco-picture` | a picture of the used spares and the rerouted nets |
 | `make antenna-strict` | the kit's antenna deck on the top's GDS without credit for a driver that only a higher metal joins, and each level's output pins routed above their layer; figures, no verdict |
 
 Every stage reruns when, and only when, the content of one of its inputs changes: its scripts and
@@ -284,6 +300,11 @@ against R25, whose databases were not kept.
 ## Open items
 
 [signoff/pending](signoff/pending) holds no row: no check misses. The open items are these.
+
+- Release 1.4's metal-only change (issue 22) has no routed layout yet (run R30). The incremental
+  router rips up neighbours on Metal4 and Metal5, and holding the other nets as special wires
+  still needs stand-ins that match their wires exactly. Release 1.4's sign-off, release run,
+  hand-off and integration notes wait for it.
 
 - None of the 544 diodes beside partition pins is needed by the top's antenna check in R28, which
   now sees the partition's gate areas. All 544 stay in the layout, since taking them out needs a
