@@ -138,7 +138,7 @@ resized or removed, and the fill stays in place.
 5. Trials
 =========
 
-Every trial rewired the same spares' kind of logic. The versions of the patch differ in their
+Every trial rewired the same kind of logic. The versions of the patch differ in their
 nets: version 1 built the register's next state from ``access_write_data[2]`` and the write
 strobe, which lie 670 and 440 um away, and took the ID decode from ``_01613_`` and the high
 address decode from ``net2875``. Version 2 took the next state from the merged write data, as
@@ -196,6 +196,14 @@ edit 2 now does. Version 3 is section 4's. The table gives each trial and what i
        among them. The ten nets
        that the patch creates got no guides and stayed unrouted, as in T2, whose sign-off
        ``routing`` check found nine of them open.
+   * - T8
+     - as T5, the stand-ins without end extensions
+     - 87 violations after the first pass, then 75, 42 and 37, where it stayed. Of the first
+       pass's violations 33 lay between a free net's wire and a held net's stand-in, often a
+       clock net with a non-default rule, and 18 between a touched net and a held one.
+   * - T9
+     - as T8, with the other nets' guides cleared instead of holding them as special wires
+     - the detailed router refuses a net that has wires but no guides (DRT-0415).
 
 Sign-off judged T2's top in part (``signoff run --only lock,design,frozen,equiv,rtl,structure,
 crossings,routing,antenna,placement``). ``equiv`` and ``rtl`` passed against this RTL, so the
@@ -209,13 +217,15 @@ removed, resized and moved, and 33 nets rerouted. ``routing`` failed on the nine
 
 * Release 1.3's top is rebuilt exactly from its commit, and a clone without that commit stops
   with ``base: this clone lacks release 1.3's commit`` (a shallow clone was tried).
-* The patch's logic is right: sign-off's ``equiv`` and ``rtl`` passed on T2, and version 3
-  differs from version 2 only in which existing nets carry the same values.
+* The patch's logic is right: sign-off's ``equiv`` and ``rtl`` passed on T2. Version 3 builds
+  the same functions from other nets and spares (the inverted ID decode with the mux inputs
+  swapped, the high address decode through an inverter), and no trial of it was judged by
+  ``equiv``.
 * The detailed router of an incremental run rips up neighbours of the new routes on any layer,
   trunks and Metal5 included, so Metal5 cannot be held that way.
-* Holding the other nets as special wires keeps their masks but needs stand-ins that match the
-  wires exactly. With end extensions the stand-ins are too large. Without them they are close
-  (87 violations after one pass), and whether they converge is the next trial.
+* Holding the other nets as special wires keeps their masks but needs stand-ins that the router
+  judges as it judges the wires. With end extensions the stand-ins are too large. Without them
+  the router still stalls at 37 violations, many beside clock nets with a non-default rule.
 * A spare's output pin that lies under a held net's Metal2 cannot be reached. Such spares need
   another group or a neighbour of Metal1 to Metal3 routed again.
 * Nets created before ``-start_incremental`` get no guides.
