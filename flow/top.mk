@@ -170,10 +170,17 @@ base-gds: base-tree
 # database, which the stage reads as its start
 TOP_ECO_PATCH = flow/top/metal_eco_1_4.tcl
 
+# The edits, then the routing with every other net held, then the checks
 $(eval $(call content_stamp,$(TOP_STAMPS)/metal_eco.sha,$(call tcl_inputs,flow/top/metal_eco.tcl) $(TOP_ECO_PATCH) \
+  flow/top/metal_eco_route.py $(call tcl_inputs,flow/top/metal_eco_check.tcl) \
   $(BASE_TOP)/6_final.odb $(TOP_VIEW_LIBERTY),$(BASE_FIRST)))
 $(TOP_BUILD)/metal_eco.odb: $(TOP_STAMPS)/metal_eco.sha
-	$(call top_stage,flow/top/metal_eco.tcl,metal_eco,TOP_ECO_BASE=$(BASE_TOP)/6_final.odb TOP_ECO_PATCH=$(TOP_ECO_PATCH))
+	$(call top_stage,flow/top/metal_eco.tcl,metal_eco_edit,TOP_ECO_BASE=$(BASE_TOP)/6_final.odb TOP_ECO_PATCH=$(TOP_ECO_PATCH))
+	rm -rf $(TOP_BUILD)/metal_eco_scratch
+	env TOP_BUILD=$(TOP_BUILD) TOP_THREADS=$(TOP_THREADS) PART_VIEWS=$(PART_VIEWS) QT_QPA_PLATFORM=offscreen \
+	  openroad -python -no_splash -exit -threads $(TOP_THREADS) flow/top/metal_eco_route.py \
+	  > $(TOP_BUILD)/logs/metal_eco_route.log 2>&1 || { tail -n 20 $(TOP_BUILD)/logs/metal_eco_route.log; exit 1; }
+	$(call top_stage,flow/top/metal_eco_check.tcl,metal_eco)
 
 # Changed registers and their new logic, between release 1.3's synthesised
 # netlist and this commit's, down to nets of release 1.3's final database

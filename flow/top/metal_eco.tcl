@@ -20,8 +20,13 @@ set fill_before [llength [lsearch -all -inline -glob [dict keys $before] FILLER*
 # ------------------------------------------------------------------------------
 # Edit procedures
 # ------------------------------------------------------------------------------
-# Every net whose pins change is recorded, since its wires go before routing
+# Every net whose pins change is recorded with how it changed: a net that
+# loses a pin is routed again whole, one that only gains pins may keep its
+# wire (flow/top/metal_eco_route.py)
 set touched [dict create]
+set lost    [dict create]
+set created [dict create]
+set gained  {}
 set used    {}
 
 proc eco_inst {name} {
@@ -45,6 +50,7 @@ proc eco_new_net {name} {
   if {[[ord::get_db_block] findNet $name] ne "NULL"} {
     error "metal_eco: net $name exists"
   }
+  dict set ::created $name 1
   return [odb::dbNet_create [ord::get_db_block] $name]
 }
 
@@ -78,7 +84,7 @@ proc eco_relock {} {
 }
 
 proc eco_connect {inst_name pin net_name} {
-  global touched
+  global touched lost gained
   set inst  [eco_inst $inst_name]
   set iterm [$inst findITerm $pin]
   if {$iterm eq "NULL"} {
@@ -91,10 +97,12 @@ proc eco_connect {inst_name pin net_name} {
   if {$old ne "NULL"} {
     eco_unlock $old
     dict set touched [$old getName] $old
+    dict set lost [$old getName] 1
     $iterm disconnect
   }
   $iterm connect $net
   dict set touched $net_name $net
+  lappend gained [list $net_name $inst_name $pin]
 }
 
 # A spare taken into use, with its new function
@@ -108,21 +116,8 @@ proc eco_use {inst_name function} {
 }
 
 # ------------------------------------------------------------------------------
-# Patch, inside an incremental global route
+# Patch
 # ------------------------------------------------------------------------------
-# The edits come after -start_incremental, so that the global router routes
-# every net that they create or touch: nets created before it get no guides
-# (run R30). Metal4 and Metal5 keep the signal range, since some partition
-# pins lie on Metal4 (GRT-0029) and the kept nets' guides reach Metal5
-# (DRT-0155), but lose nine tenths of their capacity, so that the touched
-# nets' new routes stay on Metal2 and Metal3 where the router allows.
-set_global_routing_layer_adjustment Metal2 0.50
-set_global_routing_layer_adjustment Metal3 0.35
-set_global_routing_layer_adjustment Metal4 0.90
-set_global_routing_layer_adjustment Metal5 0.90
-source flow/rules/clock_layers.tcl
-global_route -start_incremental -allow_congestion
-
 source $::env(TOP_ECO_PATCH)
 eco_relock
 
@@ -147,55 +142,39 @@ if {$fanout_misses} {
 }
 
 # ------------------------------------------------------------------------------
-# Routing
-# ------------------------------------------------------------------------------
-# Every touched net loses its wires and is routed again. The detailed router
-# may also rip up and route again a neighbour of a touched net.
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-global_route -end_incremental
-set drc_count    [route_with_reserved_tracks $top_build/reports/metal_eco_drc.rpt]
-set antenna_nets [check_antennas -report_file $top_build/reports/metal_eco_antenna.rpt]
-
-# Every net of two pins or more has a wire
-set unrouted {}
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} continue
-  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-    lappend unrouted [$net getName]
-  }
-}
-
-# ------------------------------------------------------------------------------
-# Results
+# Cells and fill as released
 # ------------------------------------------------------------------------------
 set changed [changed_cells $before]
 set after   [cell_states]
 set removed [lmap name [dict keys $before] {expr {[dict exists $after $name] ? [continue] : $name}}]
 set fill_after [llength [lsearch -all -inline -glob [dict keys $after] FILLER*]]
+if {[llength $changed] || [llength $removed] || $fill_before != $fill_after} {
+  error "metal_eco: [llength $changed] cells changed, [llength $removed] removed, fill $fill_before to $fill_after"
+}
 
-set report [open $top_build/reports/metal_eco.rpt w]
-puts $report "base database              $::env(TOP_ECO_BASE)"
-puts $report "patch                      $::env(TOP_ECO_PATCH)"
-puts $report "spares used                [llength $used]"
-foreach entry $used {
-  puts $report [format "  %-26s %s" {*}$entry]
+# ------------------------------------------------------------------------------
+# Edited database for the routing stage
+# ------------------------------------------------------------------------------
+# flow/top/metal_eco_route.py routes the touched nets with every other net
+# held, from this DEF, and decides which touched nets keep their wires.
+dict for {name net} $touched {
+  $net clearGuides
 }
-puts $report "nets rerouted              [dict size $touched]"
+write_db $top_build/metal_eco_edit.odb
+write_def $top_build/metal_eco_edit.def
+
+set list [open $top_build/metal_eco_nets.txt w]
 foreach name [lsort [dict keys $touched]] {
-  puts $report "  $name"
+  set change [expr {[dict exists $created $name] ? "created" : [dict exists $lost $name] ? "lost" : "gained"}]
+  puts $list "$name\t$change"
 }
-puts $report "cells added, changed       [llength $changed]"
-puts $report "cells removed              [llength $removed]"
-puts $report "fill cells                 $fill_before before, $fill_after after"
-puts $report "routing violations         $drc_count"
-puts $report "nets left unrouted         [llength $unrouted]"
-puts $report "antenna nets               $antenna_nets"
-close $report
+close $list
+
+set list [open $top_build/metal_eco_pins.txt w]
+foreach entry $gained {
+  puts $list [join $entry \t]
+}
+close $list
 
 set list [open $top_build/spares_used.tsv w]
 puts $list "instance\tfunction"
@@ -204,13 +183,18 @@ foreach entry $used {
 }
 close $list
 
-# A failed change is written aside for inspection
-if {[llength $changed] || [llength $removed] || $fill_before != $fill_after || $drc_count
-    || [llength $unrouted] || $antenna_nets} {
-  write_db $top_build/metal_eco.failed.odb
-  error "metal_eco: [llength $changed] cells changed, [llength $removed] removed, fill $fill_before to\
-    $fill_after, $drc_count routing violations, [llength $unrouted] nets unrouted, $antenna_nets antenna nets"
+set report [open $top_build/reports/metal_eco_edit.rpt w]
+puts $report "base database              $::env(TOP_ECO_BASE)"
+puts $report "patch                      $::env(TOP_ECO_PATCH)"
+puts $report "spares used                [llength $used]"
+foreach entry $used {
+  puts $report [format "  %-26s %s" {*}$entry]
 }
-
-global_connect
-write_db $top_build/metal_eco.odb
+puts $report "nets touched               [dict size $touched]"
+foreach name [lsort [dict keys $touched]] {
+  puts $report "  $name"
+}
+puts $report "cells added, changed       [llength $changed]"
+puts $report "cells removed              [llength $removed]"
+puts $report "fill cells                 $fill_before before, $fill_after after"
+close $report
