@@ -183,6 +183,7 @@ foreach entry $used {
 }
 close $list
 
+file mkdir $top_build/reports
 set report [open $top_build/reports/metal_eco_edit.rpt w]
 puts $report "base database              $::env(TOP_ECO_BASE)"
 puts $report "patch                      $::env(TOP_ECO_PATCH)"

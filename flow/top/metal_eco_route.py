@@ -94,8 +94,51 @@ def route_scratch(round_dir):
 # ------------------------------------------------------------------------------
 # Held-net DEF
 # ------------------------------------------------------------------------------
+# The path iterator gives no patch (RECT), which the router adds beside
+# vias and pins, so the patches are decoded apart: each lies on the path's
+# layer, offset from the last point, with its offsets read from the raw data
+# since the Python binding's getRect gives none (runs R30 and R31).
+WIRE_OPCODE_MASK = 0x1F
+WIRE_RECT = 14
+
+
+def patch_offsets(wire):
+    offsets = []
+    for index in range(wire.length()):
+        if wire.getOpcode(index) & WIRE_OPCODE_MASK == WIRE_RECT:
+            offsets.append(tuple(wire.getData(index + step) for step in range(4)))
+    return offsets
+
+
+def wire_patches(wire):
+    offsets = patch_offsets(wire)
+    patches = []
+    decoder = odb.dbWireDecoder()
+    decoder.begin(wire)
+    layer, point = None, None
+    while True:
+        operation = decoder.next()
+        if operation == odb.dbWireDecoder.END_DECODE:
+            break
+        if operation in (odb.dbWireDecoder.PATH, odb.dbWireDecoder.JUNCTION, odb.dbWireDecoder.SHORT,
+                         odb.dbWireDecoder.VWIRE):
+            layer = decoder.getLayer()
+        elif operation == odb.dbWireDecoder.POINT:
+            point = decoder.getPoint()
+        elif operation == odb.dbWireDecoder.POINT_EXT:
+            point = decoder.getPoint_ext()[:2]
+        elif operation in (odb.dbWireDecoder.TECH_VIA, odb.dbWireDecoder.VIA):
+            layer = decoder.getLayer() or layer
+        elif operation == odb.dbWireDecoder.RECT:
+            x1, y1, x2, y2 = offsets.pop(0)
+            patches.append((layer.getName(), point[0] + x1, point[1] + y1, point[0] + x2, point[1] + y2))
+    if offsets:
+        stop(f"net {wire.getNet().getName()}: {len(offsets)} patches not decoded")
+    return patches
+
+
 def wire_shapes(wire):
-    """Segments and patches as (layer, box), vias as (via name, x, y)."""
+    """Segments and patches as (layer, box), vias as (via name, layer, x, y)."""
     rects, vias = [], []
     paths = odb.dbWirePathItr()
     paths.begin(wire)
@@ -110,7 +153,7 @@ def wire_shapes(wire):
                              shape.point.getY()))
             else:
                 rects.append((box.getTechLayer().getName(), box.xMin(), box.yMin(), box.xMax(), box.yMax()))
-    return rects, vias
+    return rects + wire_patches(wire), vias
 
 
 def metal_levels(wire, block):
@@ -264,20 +307,7 @@ def violation_nets(report):
 # Copy of the free nets' wires
 # ------------------------------------------------------------------------------
 # The wire is rebuilt through the encoder, with each via found by name in
-# the target, and patches read from the raw data, since the Python binding's
-# getRect gives no patch offsets (run R30)
-WIRE_OPCODE_MASK = 0x1F
-WIRE_RECT = 14
-
-
-def patch_offsets(wire):
-    offsets = []
-    for index in range(wire.length()):
-        if wire.getOpcode(index) & WIRE_OPCODE_MASK == WIRE_RECT:
-            offsets.append(tuple(wire.getData(index + step) for step in range(4)))
-    return offsets
-
-
+# the target and the patches read from the raw data (wire_patches)
 def copy_wire(source, net, block):
     tech = block.getDb().getTech()
     rects = patch_offsets(source)
