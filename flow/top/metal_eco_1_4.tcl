@@ -33,7 +33,7 @@ eco_expect_driver u_registers.status_overrun {u_registers.status_overrun$_DFFE_P
 eco_expect_driver _00064_ _11142_ Y                          ;# irq_level next state, release 1.3
 eco_expect_driver _02249_ _16252_ Y                          ;# register read data bit 0
 eco_expect_driver _02221_ _16223_ Y                          ;# register read data bit 1
-eco_expect_driver _02192_ _16193_ Y                          ;# register read data bit 2
+eco_expect_driver _02184_ _16185_ Y                          ;# register read data bit 2, input B
 
 # Scan chain link that the new register joins
 eco_expect_driver {u_registers.irq_enable\[1\]} {u_registers.irq_enable\[1\]$_DFFE_PN0P_} Q
@@ -87,59 +87,82 @@ eco_connect spare_026_inverter Y   irq_level_next
 eco_connect wire4431 A             irq_level_next
 
 # ------------------------------------------------------------------------------
-# 4. ID bit 0 reads 0: spare of group 028
+# 4. ID bit 0 reads 0: spare of group 029
 # ------------------------------------------------------------------------------
 # read data[0] = address != ID ? release 1.3's bit : 0, before the repeaters
-# towards the register bridge. The select is the inverted decode _01654_,
-# since the decode itself (_01613_) lies on the write path that limits
-# setup (a first trial that loaded it read -0.030 ns). A0 keeps its tie low.
+# towards the register bridge. Group 029 lies beside the bit's last gate
+# _16252_: with group 028, 220 um away, the detour read -0.522 ns (run R31).
+# The select is the inverted decode _01654_, since the decode itself
+# (_01613_) lies on the write path that limits setup (a first trial that
+# loaded it read -0.030 ns). A0 keeps its tie low.
 eco_new_net read_data_0
-eco_use     spare_028_mux "ID bit 0: read data bit 0"
-eco_connect spare_028_mux S        _01654_
-eco_connect spare_028_mux A1       _02249_
-eco_connect spare_028_mux X        read_data_0
+eco_use     spare_029_mux "ID bit 0: read data bit 0"
+eco_connect spare_029_mux S        _01654_
+eco_connect spare_029_mux A1       _02249_
+eco_connect spare_029_mux X        read_data_0
 eco_connect wire2358 A             read_data_0
 
 # ------------------------------------------------------------------------------
-# 5. ID bit 1 reads 1: spare of group 026
+# 5. ID bit 1 reads 1: spares of groups 028 and 026
 # ------------------------------------------------------------------------------
-# read data[1] = address != ID ? release 1.3's bit : 1, on the branch to the
-# register bridge only. A0 moves to the group's tie high. That tie already
-# drives the Liberty fanout limit of eight, so the free nand's input B moves
-# to the tie low that the mux's select leaves.
+# read data[1] = address == ID ? 1 : release 1.3's bit, on the branch to the
+# register bridge only. The select is formed beside _01654_'s driver by
+# group 028's XOR, whose input B stays on the group's tie high, so that it
+# inverts: 380 um more wire on _01654_, which bit 0's read path also takes,
+# slowed its inverter to 1.07 ns and left that path 0.161 ns, and group
+# 027's buffer has its output under a held net's Metal2 (run R31). The mux's
+# A1 moves to the group's tie high. That tie already drives the Liberty
+# fanout limit of eight, so the free nand's input B moves to the tie low
+# that the mux's A1 leaves.
+eco_new_net id_select
 eco_new_net read_data_1
+eco_use     spare_028_xor "ID bit 1: select, address == ID"
+eco_connect spare_028_xor A        _01654_
+eco_connect spare_028_xor X        id_select
 eco_use     spare_026_mux "ID bit 1: read data bit 1"
-eco_connect spare_026_mux S        _01654_
-eco_connect spare_026_mux A0       spare_026_high
-eco_connect spare_026_nand B       spare_026_low_a
-eco_connect spare_026_mux A1       _02221_
+eco_connect spare_026_mux S        id_select
+eco_connect spare_026_nand B       spare_026_low_b
+eco_connect spare_026_mux A1       spare_026_high
+eco_connect spare_026_mux A0       _02221_
 eco_connect spare_026_mux X        read_data_1
 eco_connect rebuffer4055 A         read_data_1
 
 # ------------------------------------------------------------------------------
-# 6. IRQ_ENABLE[2] read back: spares of groups 028 and 030
+# 6. IRQ_ENABLE[2] read back: spares of groups 028, 027 and 034
 # ------------------------------------------------------------------------------
-# read data[2] = address == IRQ_ENABLE ? IRQ_ENABLE[2] : release 1.3's bit,
-# ahead of the inverter _16194_, whose output serves every load of bit 2.
-# Release 1.3's bit reads 0 at IRQ_ENABLE. The high address bits' decode is
-# taken inverted from _01612_, since its plain nets carry eight loads or
-# Metal5 wire.
+# Release 1.3's bit 2 reads 0 at IRQ_ENABLE, so every input of its last gate
+# _16193_ (a NAND4) is 1 there. Input B, which has 0.8 ns of slack, is taken
+# through a mux that gives not IRQ_ENABLE[2] at IRQ_ENABLE and B elsewhere,
+# so the NAND4 gives IRQ_ENABLE[2] there. A mux on the NAND4's output, the
+# path that limits setup, read -0.179 ns (run R31). The high address bits'
+# decode is taken inverted from _01612_, since its plain nets carry eight
+# loads or Metal5 wire. The decode is formed beside its inputs in group 028
+# and buffered there for the 510 um to group 034: the NAND2 alone took
+# 1.48 ns over that wire (run R31).
 eco_new_net address_high_zero
+eco_new_net irq_enable_read_low_near
 eco_new_net irq_enable_read_low
-eco_new_net read_data_2
+eco_new_net irq_enable_2_low
+eco_new_net read_data_2_term
 eco_use     spare_028_inverter "IRQ_ENABLE read: address[9:4] == 0"
 eco_connect spare_028_inverter A   _01612_
 eco_connect spare_028_inverter Y   address_high_zero
 eco_use     spare_028_nand "IRQ_ENABLE read: address decode, inverted"
 eco_connect spare_028_nand A       _01597_
 eco_connect spare_028_nand B       address_high_zero
-eco_connect spare_028_nand Y       irq_enable_read_low
-eco_use     spare_030_mux "IRQ_ENABLE[2] read: read data bit 2"
-eco_connect spare_030_mux S        irq_enable_read_low
-eco_connect spare_030_mux A0       irq_enable_2
-eco_connect spare_030_mux A1       _02192_
-eco_connect spare_030_mux X        read_data_2
-eco_connect _16194_ A              read_data_2
+eco_connect spare_028_nand Y       irq_enable_read_low_near
+eco_use     spare_028_buffer "IRQ_ENABLE read: address decode towards group 034"
+eco_connect spare_028_buffer A     irq_enable_read_low_near
+eco_connect spare_028_buffer X     irq_enable_read_low
+eco_use     spare_027_inverter "IRQ_ENABLE read: IRQ_ENABLE[2] inverted"
+eco_connect spare_027_inverter A   irq_enable_2
+eco_connect spare_027_inverter Y   irq_enable_2_low
+eco_use     spare_034_mux "IRQ_ENABLE[2] read: read data bit 2, input B"
+eco_connect spare_034_mux S        irq_enable_read_low
+eco_connect spare_034_mux A1       _02184_
+eco_connect spare_034_mux A0       irq_enable_2_low
+eco_connect spare_034_mux X        read_data_2_term
+eco_connect _16193_ B              read_data_2_term
 
 # ------------------------------------------------------------------------------
 # 7. Scan: IRQ_ENABLE[2] joins the chain after IRQ_ENABLE[1]

@@ -1,0 +1,158 @@
+==============================================================================
+R31: release 1.4's metal-only change routed with every other net held
+==============================================================================
+
+1. Purpose and builds
+=====================
+
+Run R30 found that the detailed router of an incremental run rips up neighbours of the new
+routes on every layer, Metal5 included, and that stand-ins for the held wires built from the
+wire decoder did not match the wires. This run routes the change in a scratch database read from
+DEF, in which every net but the changed ones is a special net, as ``signoff help closing``
+describes for ECOs that must hold masks. The machine of R30 was replaced before this run, so
+every database below was built again from committed files in a folder under ``/var/cache``.
+Every stage ran at the Makefile's thread count (8).
+
+The table gives the builds of this run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Build
+     - Commit
+     - Result
+   * - partition, ``make part-build``
+     - ``54df6c4``
+     - 60 minutes. The views written equal the committed ones byte for byte. ``make
+       signoff-part`` then gave SIGNOFF PASS with 31 checks in 51 minutes.
+   * - release 1.3's top, ``make base-database base-gds``
+     - ``edc6b21`` in ``build/base``
+     - 76 minutes. The layout picture that its final stage draws equals the committed
+       ``doc/images/acq_top_routed.png`` of R28 byte for byte (section 2).
+   * - release 1.4's top, ``make build/top/metal_eco.odb top-build``
+     - this run's commits
+     - trials T1 to T5 (section 5)
+
+2. Release 1.3's top against R28
+================================
+
+R28's databases were on the replaced machine, so its final DEF and GDS could not be compared
+again. R28's records allow two comparisons, and both hold. The final stage's picture of the
+routed top, which draws every cell and every wire below TopMetal1, equals R28's committed
+picture byte for byte (``cmp``). The final stage's report gives 17,654 top cells without fill,
+setup +0.422 ns and hold +0.071 ns, as R28's record does. R30 had compared its rebuild with R28's
+files directly and found the databases and DEF equal byte for byte.
+
+The checksums of this rebuild's files are given here so that a later run can compare by
+checksum.
+
+.. code-block:: text
+
+   df1961146d9abc3c224208d3d2493212c1b29c219ad3bd746f356c6eeee32bd0  6_final.def
+   3d37fbdfdff3fadade08049bf61266721a96780a78354323f2306888c87cc80a  6_final.odb
+   f150a4e50cfef2a5412469135100e3ff6296c2c00225dbdfb6de886ba46074f5  6_final.v
+   3faec9e091a3065b45b890e7ece99a8adf4dbf61f638b46754c6d94cc5d689ab  synth.v
+
+3. Method
+=========
+
+The stage ``metal_eco`` now runs three steps. ``flow/top/metal_eco.tcl`` applies the patch to
+release 1.3's final database, checks that no cell was added, changed, moved or removed and that
+the fill is complete, and writes the edited database, its DEF, the touched nets with how each
+changed and the pins that each gained. ``flow/top/metal_eco_route.py`` routes them. Then
+``flow/top/metal_eco_check.tcl`` runs the antenna check, looks for nets without wires and runs
+the detailed router's design-rule check over the whole merged top.
+
+The routing step sorts the touched nets into two kinds.
+
+* A net that only gained pins and has a shape above Metal3 keeps its wire. It is routed as a
+  regular net between its new pins and a tap: the Metal2 or Metal3 segment of its old wire
+  nearest the new pins, given to the scratch database as a block pin. The rest of its old wire is
+  a special net of its own, so that the branch keeps a spacing from it.
+* Every other touched net loses its wire and is routed again whole.
+
+The scratch database is read from the edited DEF with the edited database's own technology and
+libraries written as LEF. Every other net with a wire is a special net there, each segment,
+patch and via of its wire a special shape. The routed nets stay on Metal2 and Metal3, and the
+reserved Metal4 tracks are obstructions as in every routing stage. After detailed routing, a held
+net that the router reports in a violation with a routed net is freed, if all its shapes lie on
+Metal1 to Metal3, and routed again in the next round. A violation with a held net above Metal3
+stops the stage. Once a round ends clean, the routed wires, and the kept nets' branches, are
+copied into the edited database through the wire encoder. The other wires of the edited database
+are never taken off.
+
+4. Trials on the partition
+==========================
+
+The method was first tried on the partition's routed database (``5_2_route.odb`` of this run's
+build), where a routing step takes about a minute. Trial P1 took the wires off seven signal
+nets. Trial P2 moved the input A of two spare NAND2s from their tie to a nearby net with a
+shape above Metal3. The table gives each trial.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 42 50
+
+   * - Trial
+     - Setting
+     - Result
+   * - P1
+     - seven nets routed again whole, 35,068 nets held
+     - no violation in 60 s, and none in the merged partition (``drt::check_drc``, 37 s)
+   * - P2a
+     - two nets kept, their old wires as special wires of the same net, branches to the old pin
+       nearest the new one
+     - no violation in the scratch database, but three in the merged partition: spacing and cut
+       spacing between a branch and its own net's old wire. The router does not judge a route
+       against its own net's special wires, and the global router skips a net that has any.
+   * - P2b
+     - the old wires as a special net of their own, branches to the nearest old pin
+     - a short and a cut-spacing violation stayed at one old pin, where the old via sits
+   * - P2c
+     - branches to a Metal2 or Metal3 segment of the old wire as a block pin, the rest of the
+       old wire as a special net of its own, routing on Metal2 and Metal3 alone
+     - no violation in the scratch database or in the merged partition, nothing routed above
+       Metal3, 3 minutes
+
+5. Trials on the top
+====================
+
+Each trial ran the stage on release 1.3's rebuilt top with the patch as it stood, then the final
+stage and the GDS. Setup is the final stage's at the slow corner, hold the worst of both corners,
+on extracted parasitics with the scan controls free.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 60
+
+   * - Trial
+     - Patch and stage
+     - Result
+   * - T1
+     - R30's version 3 (ten spares), held wires from the path iterator
+     - round 1 left 6 violations and freed 4 held nets on Metal1 to Metal3, round 2 ended clean.
+       The merged top had 8 violations, one short and seven spacing: the path iterator gives no
+       patch (RECT) of a wire, so the held stand-ins lacked the router's patches beside vias.
+   * - T2
+     - as T1, patches held too
+     - round 1 left 5 violations and freed 3 nets, round 2 ended clean. The merged top had no
+       violation and no antenna net. Setup -0.522 ns: group 028's mux lies 220 um from bit 0's
+       last gate ``_16252_`` (a NAND4_1), which then drove 0.063 pF in 1.07 ns, and the mux drove
+       0.050 pF back in 0.72 ns. Bit 2's path through group 030's mux read -0.179 ns.
+   * - T3
+     - version 4: bit 0 through group 029's mux beside ``_16252_``, bit 2 through a mux on the
+       NAND4 ``_16193_``'s input B with 0.8 ns of slack
+     - round 1 left 3 violations, round 2 ended clean, merged top clean. Setup +0.161 ns, through
+       ``_15633_`` (an INV_1), whose net ``_01654_`` now ran 380 um further to group 026 and took
+       1.07 ns. Bit 2's select through group 028's NAND2, driving 510 um to group 034, took
+       1.48 ns and left +0.252 ns.
+   * - T4
+     - version 5: the bit 1 select buffered by group 027's buffer, the bit 2 select by group
+       028's buffer
+     - round 1 stopped: group 027's buffer output lies under ``net2011``'s Metal2, and that net
+       has shapes above Metal3
+   * - T5
+     - version 6: the bit 1 select inverted by group 028's XOR beside ``_01654_``'s driver, the
+       mux inputs swapped
+     - see section 6
