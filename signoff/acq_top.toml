@@ -25,7 +25,7 @@ gds   = "build/top/6_final.gds"
 [frozen]
 start  = "build/base/build/top/6_final.odb"
 keep   = ["base_layers", "pins", "outline", "ports"]
-layers = ["Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+layers = ["Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 reason = "release 1.4 is a metal-only change of release 1.3 on Metal1 to Metal3"
 
 [[macro]]

@@ -35,16 +35,17 @@ if not lines or lines[0] != ["instance", "function"] or len(lines) < 2:
     stop(f"{args.used} lists no used spare under the header instance, function")
 used = {fields[0] for fields in lines[1:]}
 
+# Touched nets and the held nets freed beside them have new wires
 nets = []
 with open(args.report) as handle:
     listing = False
     for line in handle:
-        if line.startswith("nets rerouted"):
+        if line.startswith(("nets touched", "nets freed beside them")):
             listing = True
         elif listing and line.startswith("  "):
             nets.append(line.strip())
-        elif listing:
-            break
+        else:
+            listing = False
 if not nets:
     stop(f"{args.report} lists no rerouted net")
 
