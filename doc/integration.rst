@@ -61,6 +61,37 @@ abstract.
 The partition's views have the same names with ``acq_part``. They matter to the chip only if the
 partition is reused on its own.
 
+1.1 Release 1.4
+---------------
+
+Release 1.4 is change C-1 of the design review, made in metal alone on release 1.3's routed top
+from its spare cells (run R31). It is not released yet: its sign-off and release run are listed
+in the README. The chip sees three changes, given in the table. Everything else at the block's
+edge, the pins, the outline, the straps, the reserved tracks and the timing at the pins, is as in
+release 1.3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Change
+     - What the chip sees
+   * - interrupt source
+     - ``irq`` also rises on ``STATUS.SAMPLE_OVERRUN`` where ``IRQ_ENABLE[2]`` is set
+       (``doc/interface.rst``, sections 3.2 and 3.4). Firmware that leaves ``IRQ_ENABLE[2]`` at its
+       reset value of 0 sees release 1.3's behaviour.
+   * - ``ID``
+     - reads ``0x41435132`` ("ACQ2") in place of ``0x41435131``
+   * - masks
+     - Metal1, Via1, Metal2, Via2 and Metal3 are remade. Every front-end layer and Via3 to
+       TopMetal2 are release 1.3's, shape for shape, and no cell below the top changed
+       (``make top-masks``).
+
+Releases 1.3 and 1.4 therefore share every base layer, so one set of base masks serves both.
+The partition is release 1.3's, unchanged. The spare list of the top names the 13 spares that
+release 1.4 used as used, and the scan chains are as in release 1.3 but chain 9, which holds one
+flop more (1,279).
+
 2 Placement
 ===========
 

@@ -156,3 +156,85 @@ on extracted parasitics with the scan controls free.
      - version 6: the bit 1 select inverted by group 028's XOR beside ``_01654_``'s driver, the
        mux inputs swapped
      - see section 6
+
+6. Release 1.4's layout, trial T5
+=================================
+
+6.1 The change
+--------------
+
+Trial T5 is the layout of this run's commit ``1bdcd42`` and the one that the sign-off run of
+section 7 judged. The patch ``flow/top/metal_eco_1_4.tcl`` takes 13 spares of five groups. The
+table gives each with its function (``build/top/spares_used.tsv``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Spare
+     - Function
+   * - ``spare_027_flop``
+     - the ``IRQ_ENABLE[2]`` register, clocked by its own leaf ``clknet_leaf_220_core_clk_ungated``
+       as placed, reset by the core reset branch ``net3015``, on scan chain 9 after
+       ``IRQ_ENABLE[1]``
+   * - ``spare_027_nand``, ``spare_027_oai``
+     - the register's next state, byte lane 0
+   * - ``spare_027_aoi``, ``spare_026_inverter``
+     - the interrupt level's next state with the overrun term
+   * - ``spare_029_mux``
+     - ``ID`` bit 0 reads 0
+   * - ``spare_028_xor``, ``spare_026_mux``
+     - ``ID`` bit 1 reads 1, the XOR inverting the select beside its decode
+   * - ``spare_028_inverter``, ``spare_028_nand``, ``spare_028_buffer``
+     - the ``IRQ_ENABLE`` address decode, buffered towards group 034
+   * - ``spare_027_inverter``, ``spare_034_mux``
+     - ``IRQ_ENABLE[2]`` read back through input B of bit 2's NAND4
+
+The patch also moves the diode ``antenna_partition_394`` from ``net4507`` to ``net1918``, the net
+of ``u_part2``'s ``scan_out[0]`` (R30 record, section 4). No cell is added, removed, moved or
+resized, and no logic of release 1.3 becomes dead. The stage touched 40 nets: 13 new, 9 that only
+gained pins and 18 that lost one. One of the nine, ``_02818_``, reaches above Metal3 and kept its
+wire with a branch; the others were routed again whole on Metal2 and Metal3. Round 1 left three
+violations beside two held nets on Metal1 to Metal3, ``_04822_`` and ``lookback[6]``, which
+round 2 routed again with the rest and ended clean. The merged top has no routing violation, no
+antenna net and no net without a wire (``build/top/reports/metal_eco.rpt``). The stage took 14
+minutes.
+
+The picture shows the used spares (red), the free spares (pink) and the 42 rerouted nets (blue)
+in the top's spine, drawn by ``make top-eco-picture``.
+
+.. image:: images/r31_top_eco.png
+
+6.2 Masks and frozen layers
+---------------------------
+
+``make top-masks`` compares release 1.3's and release 1.4's GDS layer by layer, with Via3 to
+TopMetal2 held. It passed and lists these changed masks.
+
+.. code-block:: text
+
+   changed masks: Metal1 Via1 Metal2 Via2 Metal3
+   layer Metal1.drawing 8/0    changed, xor 0.1306 um2, shapes base/eco only 48/78
+   layer Via1.drawing 19/0     changed, xor 1.8885 um2, shapes base/eco only 48/78
+   layer Metal2.drawing 10/0   changed, xor 293.5164 um2, shapes base/eco only 482/1073
+   layer Via2.drawing 29/0     changed, xor 15.7890 um2, shapes base/eco only 234/644
+   layer Metal3.drawing 30/0   changed, xor 1372.4010 um2, shapes base/eco only 352/961
+
+Every front-end layer, Via3, Metal4, Via4, Metal5, TopVia1, TopMetal1, TopVia2 and TopMetal2
+are unchanged, and no cell below the top changed. ``signoff``'s ``[frozen]`` check, with
+``base_layers``, ``pins``, ``outline``, ``ports`` and the layers Via3 to TopMetal2 kept, passed
+(``signoff run --only frozen``) with these figures.
+
+.. code-block:: text
+
+   figures: cells_added=0 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=42
+
+6.3 Spares and scan
+-------------------
+
+``make check-spares-top`` passed with the 13 used spares listed, and ``make
+check-spares-top-test`` saw it fail when the first of them is left out of the list (``FAIL
+spare_outputs: 1 spare outputs connected: spare_027_flop/Q``). ``make check-scan-top`` shifted
+every chain of the ECO'd top and passed. Chain 9 grew from 1,278 flops in release 1.3 to 1,279,
+and every other chain kept its length. The 266 spare flops left (208 in the partitions and 58 at
+the top) are on no chain.

@@ -46,19 +46,28 @@ def read_used(path):
     return used
 
 
-def output_connected(inst, prefix):
-    """Whether an output reaches anything outside the spare's own group, as
-    a used spare's does and a tie's does not."""
-    group = re.match(re.escape(prefix) + r"\d+_", inst.getName().replace("\\", ""))
+def tie_net(net):
+    """Whether a net is driven by a tie cell, as a spare group's ties are."""
+    for iterm in net.getITerms():
+        if iterm.isOutputSignal() and iterm.getInst().getMaster().getName().startswith(("sg13g2_tiehi",
+                                                                                         "sg13g2_tielo")):
+            return True
+    return False
+
+
+def in_use(inst):
+    """Whether any signal pin of a spare is on a net other than a tie's, as
+    a used spare's are; a free spare's inputs are on its group's ties and
+    its outputs open, and a tie drives only its tie net. A used spare may
+    feed only another used spare of its own group. A spare flop's clock
+    pin is on a clock leaf either way."""
     for iterm in inst.getITerms():
-        if iterm.isOutputSignal() and iterm.getNet() is not None:
-            net = iterm.getNet()
-            if net.getBTerms():
-                return True
-            for other in net.getITerms():
-                name = other.getInst().getName().replace("\\", "")
-                if other.getId() != iterm.getId() and not (group and name.startswith(group.group(0))):
-                    return True
+        net = iterm.getNet()
+        if net is None or net.getSigType() in ("POWER", "GROUND", "CLOCK") \
+                or iterm.getMTerm().getSigType() in ("POWER", "GROUND", "CLOCK"):
+            continue
+        if not tie_net(net):
+            return True
     return False
 
 
@@ -80,7 +89,7 @@ def write(database, out, used_path):
         name = inst.getName().replace("\\", "")
         if name.startswith(prefix):
             x, y = inst.getLocation()
-            connected = output_connected(inst, prefix)
+            connected = in_use(inst)
             if connected != (name in used):
                 stop(f"{name} is {'connected' if connected else 'unconnected'} but "
                      f"{'not ' if name not in used else ''}listed as used")
