@@ -18,7 +18,8 @@ R25 is the clean build of release 1.2. R26 holds the spare-cell trials and the f
 of release 1.3, whose top was finished on a later commit. R27 is a clean build whose top stopped
 on the spare clock buffers of its repair rounds, and R28 is the clean build of release 1.3. R29
 tries the partition diodes of the repair rounds on R28's databases. R30 holds the trials of
-release 1.4's metal-only change on release 1.3's top.
+release 1.4's metal-only change on release 1.3's top, and R31 routes it with every other net
+held.
 
 .. list-table::
    :header-rows: 1
@@ -425,6 +426,16 @@ release 1.4's metal-only change on release 1.3's top.
      - 0
      - \-
      - `R30 <r30_metal_eco_trials.rst>`_
+   * - R31
+     - acq_top
+     - metal-only change routed, GDS, own checks, sign-off run without drc
+     - +0.369
+     - 0
+     - +0.071
+     - \-
+     - 0
+     - \-
+     - `R31 <r31_metal_eco_route.rst>`_
 
 2. Figures that are not runs
 ============================

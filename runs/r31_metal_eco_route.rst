@@ -238,3 +238,119 @@ spare_outputs: 1 spare outputs connected: spare_027_flop/Q``). ``make check-scan
 every chain of the ECO'd top and passed. Chain 9 grew from 1,278 flops in release 1.3 to 1,279,
 and every other chain kept its length. The 266 spare flops left (208 in the partitions and 58 at
 the top) are on no chain.
+
+6.4 Timing, clock, power and IR
+-------------------------------
+
+The table compares T5 with R28 (release 1.3) and with release 1.0's bars (R21). Flat figures are
+``make check-flat-timing`` and ``make check-clock-flat``, with the partitions' netlists and
+parasitics in place of their views, over both modes and the three corners. Power and IR are
+``signoff``'s, on the workload at the typical corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - Release 1.0 bar (R21)
+     - R28
+     - R31, T5
+   * - flat setup, worst (ns)
+     - +0.301
+     - +0.422
+     - +0.369 (functional, slow)
+   * - flat hold, worst (ns)
+     - +0.036
+     - +0.053
+     - +0.053 (both modes, fast)
+   * - top setup, hold with the partitions' views (ns)
+     - \-
+     - +0.422, +0.071
+     - +0.369, +0.071
+   * - flat insertion, skew at slow (ns)
+     - 2.305, 0.263
+     - 2.171, 0.250
+     - 2.172, 0.248
+   * - top's own power, and with its four partitions (mW)
+     - \-
+     - 20.70, 129.81
+     - 20.70, 129.82
+   * - top IR drop, VDD and VSS
+     - \-
+     - \-, 0.280%
+     - 0.26%, 0.28%
+
+The other flat figures of T5 are setup +2.571 and +3.469 ns in the functional mode at the typical
+and fast corners, +0.706, +3.559 and +5.190 ns in the shift mode, and hold +0.212 and +0.122 ns at
+the slow and typical corners of both modes.
+
+Setup moved by -53 ps, on R28's own worst path from ``access_address[0]`` to
+``step_inc[9]``. Every cell of that path is unchanged; the path took 53 ps longer because two of
+its nets gained capacitance from the change's new wires beside them. ``net4394``, behind the
+repeater ``wire4394``, runs 44.8 um beside ``_01654_``'s new branch to group 029 and went from
+0.067 to 0.070 pF (+14 ps at ``wire4394``), and ``_01979_``, behind ``_15973_``, runs beside
+``read_data_0``, ``_01654_`` and ``_02249_`` for 69 um and went from 0.060 to 0.062 pF (+34 ps at
+``_15973_``). The change's own paths are not the worst: with the partitions' views, the worst
+setup through a used spare reads +0.557 ns (bit 0's mux) and the worst hold +0.242 ns (the
+``IRQ_ENABLE[2]`` flop's output). Hold, insertion, skew, power
+and IR moved by less than 20 ps or 0.01 points.
+
+6.5 Antenna, rules and hand-off
+-------------------------------
+
+``make antenna-strict`` on T5's GDS reads three gates over the ratio of 200, none over 220, all
+three inside the partitions' SRAMs (200.6 to 209.1, as in R28). No top gate reads over 200:
+R28's ``wire4507`` at 257.6 is gone, since the diode now sits on the partition pin's net. R30's
+record gives why the diode was left behind the repeater and names the two other nets of the same
+shape, ``net1915`` and ``net1917``, whose gates read under 200.
+
+``make top-rules`` passed all three rules on T5: rule 2 finds no shape on the 860 clear reserved
+tracks, no trunk wire below Metal4, and no broken padding. The other own checks of the top passed
+on T5: ``check-floorplan-top``, ``check-tm2``, ``check-clock-flat``, ``check-flat-timing``,
+``check-abstract-top``, ``check-abstract-antenna-top`` with its test, ``top-masks`` with its test,
+``check-spares-top`` with its test, ``check-scan-top`` and ``top-netlist-compare``. ``make
+handoff-top`` wrote and read back the top's views, with the spare list marking the 13 used spares
+and the mask report and chain lengths among them. The hand-off spare list took a used spare for
+a free one where its output fed only another used spare of its own group (``spare_027_nand``):
+a spare now counts as used when any pin but its clock is on a net other than a tie's.
+
+7. Sign-off
+===========
+
+``make signoff-part`` gave SIGNOFF PASS at the partition with 31 checks (section 1). ``make
+signoff-top`` started on T5 at commit ``4fef33c`` at 01:35 and judges the ECO'd top against
+release 1.3's database. At this record's commit these checks had passed: lock, size, design,
+structure, crossings, placement, grid, antenna, equiv, parasitics, electrical, bench, slack,
+corners, frozen, clocks, macros, constrained, exceptions, sdc, power, coverage, gatesim, routing,
+ir, rtl, lvs and mutants. ``equiv`` compared the layout with the new RTL's synthesised netlist and
+``rtl`` that netlist with the new RTL, which is what proves the patch. The bench ran 17 tests,
+the new interrupt and ``ID`` checks among them. ``drc``, whose latch-up deck took about 230
+minutes in R28, had not ended, so the run has no verdict here. ``[frozen]`` in that run held
+Metal4 to TopMetal2, and the layer Via3 was added afterwards and passed alone (section 6.2).
+
+8. Findings
+===========
+
+* Holding every other net as special wires in a scratch database read from DEF keeps Metal4 and
+  above, and Via3, shape for shape, which the incremental router of R30 could not.
+* The held stand-ins must carry the router's patches: the path iterator leaves them out, and
+  eight spacing violations in the merged top came from that.
+* A net that gains a pin and reaches above Metal3 keeps its wire with a branch to a Metal2 or
+  Metal3 tap. Branches to an old pin broke same-net spacing at the pin's via.
+* A spare's pin under a held net's Metal2 is reached by freeing that net where it lies on Metal1
+  to Metal3, round by round. Where the held net reaches above Metal3 another spare is needed, as
+  group 027's buffer showed.
+* Which spare a function takes decides its timing. A mux 220 um from the gate it follows cost
+  about 1 ns, and a select driven over 510 um by a NAND2 1.5 ns. The patch now puts each
+  function beside the gate it follows, gates a slack input of a NAND4 rather than its output, and
+  buffers or inverts selects beside their decodes.
+* The new wires couple into R28's worst path, which lost 53 ps without any cell of it changing.
+
+9. Open
+=======
+
+* The top's sign-off run of T5 had no verdict at this record's commit (section 7).
+* Release 1.4's release run (a clean clone, ``make signoff``, the record, release, hand-off and
+  rules-report targets) was not made. It needs release 1.3's top built
+  under ``build/base`` from its commit before the change, about 2.5 hours with the partition, and
+  then ``make signoff``, whose top sign-off run takes about four hours after the partition's.

@@ -33,16 +33,17 @@ reading of the kit's antenna deck finds one gate of its top over the ratio, whic
 passes (open items). Later commits set a diode there in the top's repair rounds (run R29) and
 are in no release.
 
-**Release 1.4, in progress.** Change C-1 of the design review adds an interrupt on
-`STATUS.SAMPLE_OVERRUN` (`IRQ_ENABLE[2]`) and makes `ID` read `0x41435132` ("ACQ2"), to be built
-in metal alone on release 1.3's routed top from its spare cells. The specification, RTL, model and
-bench are done at commit `037f42d`: the bench passes at both levels and the top's mutant bars hold.
-The metal-only layout is not: no trial of run R30
-([runs/r30_metal_eco_trials.rst](runs/r30_metal_eco_trials.rst)) reached a routed top with
-Metal4 and above unchanged, since the router rips up neighbours of the new routes on every layer.
-The patch's logic passed sign-off's `equiv` and `rtl` on trial T2. At this commit `make signoff`
-stops in the top's stage `metal_eco`, so release 1.3 stays the block to hand off, built from its
-own commit.
+**Release 1.4, built, not yet signed off.** Change C-1 of the design review adds an interrupt on
+`STATUS.SAMPLE_OVERRUN` (`IRQ_ENABLE[2]`) and makes `ID` read `0x41435132` ("ACQ2"), built in
+metal alone on release 1.3's routed top from 13 of its spare cells. The specification, RTL, model
+and bench are at commit `037f42d`. Run R31 ([runs/r31_metal_eco_route.rst](runs/r31_metal_eco_route.rst))
+routed the change with every other net held, on release 1.3's top rebuilt from its own commit:
+only Metal1, Via1, Metal2, Via2 and Metal3 changed, `[frozen]` passed with no cell added, removed,
+resized or moved and 42 nets rerouted, and flat setup and hold read +0.369 ns and +0.053 ns. The
+top's sign-off run of R31, started at commit `4fef33c`, passed every check it had ended, `equiv`,
+`rtl`, `frozen`, `slack`, `lvs` and the bench among them, but drc had not ended, so release 1.4 has no
+SIGNOFF PASS and no release run yet (section "Release 1.4"). Release 1.3 (commit `edc6b21`) stays
+the block to hand off.
 
 Release 1.2 is run R25: one `make signoff`, end to end, built both levels from a clean clone of
 commit `5a6a804`, and `signoff run` ended in SIGNOFF PASS at both levels, under the release bars
@@ -108,10 +109,10 @@ It runs the bench, coverage (90% of lines and branches) and mutants at both leve
 pipeline assertions, the partition flow through placement with its floorplan, scan and rule
 checks, the top's placement on the committed partition views, `signoff run --early` on each
 level, the clock pin phase check on the partition's tree stage, and the bad-input tests of the
-project's own checks. It passed in a clean clone with an empty HOME in 1,280 s at commit
-`7782e48`, beside the release run R28, and in 924 s at commit `86d8454`, which holds the top's
-repair-round diodes, the diagnostics and the top's sign-off patience. Later commits change
-documents and a comment alone. Other targets:
+project's own checks. It passed in a clean clone with an empty HOME in 1,516 s at commit
+`54df6c4`, beside the partition's build of run R31 and at the lowest priority, and in 1,280 s at
+commit `7782e48`, beside the release run R28. Later commits change the flow's metal-only stage,
+the hand-off spare list and documents, which `make ci` does not run. Other targets:
 
 | Target | What it does |
 |---|---|
@@ -158,7 +159,9 @@ same names with `acq_part` in build/handoff/acq_part.
 | netlist | build/handoff/acq_top/acq_top.v |
 | parasitics, a corner each | build/handoff/acq_top/acq_top_slow.spef, _typ.spef, _fast.spef |
 | constraints, resolved a mode | build/handoff/acq_top/acq_top.func.sdc, acq_top.shift.sdc |
-| spare cells for metal-only fixes | build/handoff/acq_top/acq_top.spares.tsv |
+| spare cells for metal-only fixes, each free or used with its function | build/handoff/acq_top/acq_top.spares.tsv |
+| scan chain lengths | build/handoff/acq_top/acq_top.scan_lengths.tsv |
+| masks changed against release 1.3 | build/handoff/acq_top/acq_top.masks.rpt |
 | checksums | build/handoff/acq_top/acq_top.sha256 |
 
 The rules report of R28's routed databases, as `make rules-report` writes it, is
@@ -173,6 +176,43 @@ The project needs the installed sign-off command `signoff`, whose verdict is the
 sign-off (only SIGNOFF PASS is signed off), OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`),
 Yosys with read_slang, Verilator 5, Icarus Verilog 13, KLayout and the IHP SG13G2 kit in
 `$PDK_ROOT`. build/ holds every result and is rebuilt from the committed files.
+
+## Release 1.4
+
+Release 1.4 is not released. Its layout is trial T5 of run R31, built at commit `4fef33c` with
+the hand-off fix of `48b8b2b`: the stage `metal_eco` (flow/top/metal_eco.tcl, the patch
+flow/top/metal_eco_1_4.tcl, flow/top/metal_eco_route.py and flow/top/metal_eco_check.tcl) rewires
+13 spares of release 1.3's final top, routes the 40 touched nets on Metal2 and Metal3 in a
+scratch database in which every other net is held as special wires, and copies the new wires
+back. Release 1.3's top is built first by its own commit `edc6b21` under build/base (`make
+base-database`), and a clone without that commit stops there. The partition is release 1.3's,
+unchanged. The diodes that commit `2857cf5` sets in the top's repair rounds change base layers
+and stay out of this release: they are off unless `TOP_PARTITION_DIODES = 1`, and release 1.4
+builds no repair round.
+
+The table gives each level's state at R31.
+
+| Level | `signoff run` | Rules report | State |
+|---|---|---|---|
+| `acq_part` | SIGNOFF PASS, 31 checks | rules 1, 2 and 3 pass (R28, unchanged files) | release 1.3's partition |
+| `acq_top` | 28 checks passed, drc not ended: no verdict | rules 1, 2 and 3 pass (`make top-rules`) | built and judged in part, not signed off |
+
+- Changed masks: Metal1, Via1, Metal2, Via2 and Metal3 (`make top-masks`). Every front-end
+  layer and Via3 to TopMetal2 are unchanged, and `[frozen]` holds them.
+- Spares: 13 of the top's 767 used (five groups: 026, 027, 028, 029 and 034), 754 left; the
+  partitions' 676 each all free. `make check-spares-top` passes with them listed and fails with
+  one left off.
+- Timing against R28: flat setup +0.369 ns (R28 +0.422, release 1.0's bar +0.301), flat hold
+  +0.053 ns (+0.053, bar +0.036), flat insertion 2.172 ns and skew 0.248 ns (2.171 and 0.250, R21's
+  2.305 and 0.263). Power 129.82 mW (129.81) and IR drop 0.28% on VSS (0.280%).
+- `make antenna-strict` reads no top gate over 200; R28's `wire4507` at 257.6 is gone.
+
+The release run is planned over two sessions, since the builds take about 2.5 hours and the
+top's sign-off about four more after the partition's: in a clean clone of the release commit,
+with build/ a link to an empty folder under /var/cache, first `make part-build top-database
+top-build`, then in the next session `make signoff`, `make record-part`, `make record-top`, `make
+release`, `make handoff` and `make rules-report` on the same build folder. It needs that folder
+to survive between sessions.
 
 ## Release 1.3
 
@@ -301,10 +341,8 @@ against R25, whose databases were not kept.
 
 [signoff/pending](signoff/pending) holds no row: no check misses. The open items are these.
 
-- Release 1.4's metal-only change (issue 22) has no routed layout yet (run R30). The incremental
-  router rips up neighbours on Metal4 and Metal5, and holding the other nets as special wires
-  still needs stand-ins that match their wires exactly. Release 1.4's sign-off, release run,
-  hand-off and integration notes wait for it.
+- Release 1.4 has a routed layout with Metal4 and above unchanged (run R31), but no SIGNOFF PASS
+  at the top, since the top's sign-off run of R31 had not ended its drc, and no release run.
 
 - None of the 544 diodes beside partition pins is needed by the top's antenna check in R28, which
   now sees the partition's gate areas. All 544 stay in the layout, since taking them out needs a
