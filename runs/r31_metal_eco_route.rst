@@ -132,8 +132,10 @@ on extracted parasitics with the scan controls free.
    * - T1
      - R30's version 3 (ten spares), held wires from the path iterator
      - round 1 left 6 violations and freed 4 held nets on Metal1 to Metal3, round 2 ended clean.
-       The merged top had 8 violations, one short and seven spacing: the path iterator gives no
-       patch (RECT) of a wire, so the held stand-ins lacked the router's patches beside vias.
+       The merged top had 8 violations, one short and seven spacing, and the check step stopped
+       the stage (``metal_eco: 8 routing violations, 0 nets unrouted, 0 antenna nets``): the
+       path iterator gives no patch (RECT) of a wire, so the held stand-ins lacked the router's
+       patches beside vias.
    * - T2
      - as T1, patches held too
      - round 1 left 5 violations and freed 3 nets, round 2 ended clean. The merged top had no
@@ -304,8 +306,10 @@ R28's ``wire4507`` at 257.6 is gone, since the diode now sits on the partition p
 record gives why the diode was left behind the repeater and names the two other nets of the same
 shape, ``net1915`` and ``net1917``, whose gates read under 200.
 
-``make top-rules`` passed all three rules on T5: rule 2 finds no shape on the 860 clear reserved
-tracks, no trunk wire below Metal4, and no broken padding. The other own checks of the top passed
+``make top-rules`` passed all three rules on T5: rule 1 finds no shape on the 860 clear reserved
+tracks, rule 2 no trunk wire below Metal4, and rule 3 no broken padding. ``make rules-report``
+then wrote the page of both levels, with this run's partition, as
+``runs/r31_rules_report.txt``. It equals R28's page line for line. The other own checks of the top passed
 on T5: ``check-floorplan-top``, ``check-tm2``, ``check-clock-flat``, ``check-flat-timing``,
 ``check-abstract-top``, ``check-abstract-antenna-top`` with its test, ``top-masks`` with its test,
 ``check-spares-top`` with its test, ``check-scan-top`` and ``top-netlist-compare``. ``make

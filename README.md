@@ -194,8 +194,11 @@ The table gives each level's state at R31.
 
 | Level | `signoff run` | Rules report | State |
 |---|---|---|---|
-| `acq_part` | SIGNOFF PASS, 31 checks | rules 1, 2 and 3 pass (R28, unchanged files) | release 1.3's partition |
-| `acq_top` | 28 checks passed, drc not ended: no verdict | rules 1, 2 and 3 pass (`make top-rules`) | built and judged in part, not signed off |
+| `acq_part` | SIGNOFF PASS, 31 checks | rules 1, 2 and 3 pass | release 1.3's partition, built again |
+| `acq_top` | 28 checks passed, drc not ended: no verdict | rules 1, 2 and 3 pass | built and judged in part, not signed off |
+
+The rules report page of R31, as `make rules-report` wrote it, is
+[runs/r31_rules_report.txt](runs/r31_rules_report.txt); it equals R28's line for line.
 
 - Changed masks: Metal1, Via1, Metal2, Via2 and Metal3 (`make top-masks`). Every front-end
   layer and Via3 to TopMetal2 are unchanged, and `[frozen]` holds them.
