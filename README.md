@@ -210,12 +210,13 @@ The rules report page of R31, as `make rules-report` wrote it, is
   2.305 and 0.263). Power 129.82 mW (129.81) and IR drop 0.28% on VSS (0.280%).
 - `make antenna-strict` reads no top gate over 200; R28's `wire4507` at 257.6 is gone.
 
-The release run is planned over two sessions, since the builds take about 2.5 hours and the
-top's sign-off about four more after the partition's: in a clean clone of the release commit,
-with build/ a link to an empty folder under /var/cache, first `make part-build top-database
-top-build`, then in the next session `make signoff`, `make record-part`, `make record-top`, `make
-release`, `make handoff` and `make rules-report` on the same build folder. It needs that folder
-to survive between sessions.
+The release run is planned in two parts, since the builds take about 2.5 hours and the top's
+sign-off about four more after the partition's. In a clean clone of the release commit, with
+build/ a link to an empty folder under /var/cache, the first part is `make part-build
+top-database top-build`. The second, on the same build folder, is `make signoff`, which then
+finds the builds current and runs the judged steps alone, followed by `make record-part`, `make
+record-top`, `make release`, `make handoff` and `make rules-report`. The build folder must
+survive between the two parts.
 
 ## Release 1.3
 
