@@ -329,7 +329,9 @@ corners, frozen, clocks, macros, constrained, exceptions, sdc, power, coverage, 
 ir, rtl, lvs and mutants. ``equiv`` compared the layout with the new RTL's synthesised netlist and
 ``rtl`` that netlist with the new RTL, which is what proves the patch. The bench ran 17 tests,
 the new interrupt and ``ID`` checks among them. ``drc``, whose latch-up deck took about 230
-minutes in R28, had not ended, so the run has no verdict here. ``[frozen]`` in that run held
+minutes in R28, had not ended, so the run has no verdict here. Of its decks, the front-end,
+back-end and wells decks and the extra decks 1, 2, 3 and 5 had ended by 02:31 with no marker in
+their reports; the extra decks 0 and 4 were still running. ``[frozen]`` in that run held
 Metal4 to TopMetal2, and the layer Via3 was added afterwards and passed alone (section 6.2).
 
 8. Findings
