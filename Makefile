@@ -503,7 +503,8 @@ signoff-step-%:
 	  echo fail > $(SIGNOFF_STEP)/$*.result; echo "signoff: $* FAILED $$(date +%H:%M:%S), log $(SIGNOFF_STEP)/$*.log"; \
 	fi
 
-# Order of the steps
+# Order of the steps. check-abstract-top makes top-rules itself, so it waits
+# for that step rather than write the same report beside it.
 PART_BUILT = signoff-step-part-build
 TOP_BUILT  = signoff-step-top-build
 signoff-step-top-build:                     signoff-step-part-build signoff-step-top-database
@@ -519,7 +520,7 @@ signoff-step-check-clock-part:              $(PART_BUILT)
 signoff-step-check-clock-flat:              $(TOP_BUILT)
 signoff-step-check-flat-timing:             $(TOP_BUILT)
 signoff-step-check-tm2:                     $(TOP_BUILT)
-signoff-step-check-abstract-top:            $(TOP_BUILT)
+signoff-step-check-abstract-top:            $(TOP_BUILT) signoff-step-top-rules
 signoff-step-check-abstract-antenna-part:   $(PART_BUILT)
 signoff-step-check-abstract-antenna-top:    $(TOP_BUILT)
 signoff-step-check-abstract-antenna-test:   $(TOP_BUILT)
@@ -531,9 +532,12 @@ signoff-step-check-spares-top-test:         $(TOP_BUILT)
 signoff-step-top-netlist-compare:           signoff-step-top-database
 signoff-step-antenna-strict:                $(TOP_BUILT)
 
-# The partition with its views copied into views/acq_part
+# The partition with its views copied into views/acq_part. Two makes in
+# turn, since views makes the views in a make of its own, which under make -j
+# would build the partition's stages beside part-final.
 part-build:
-	$(MAKE) --no-print-directory part-final views
+	$(MAKE) --no-print-directory part-final
+	$(MAKE) --no-print-directory views
 
 # The top's final database and synthesised netlist, with release 1.3's base
 top-database: $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/synth.v
