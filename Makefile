@@ -335,7 +335,7 @@ CHECK_ODB = openroad -python -no_splash -exit
 .PHONY: check-abstract-antenna-part check-abstract-antenna-top check-abstract-antenna-test \
         check-abstract-top check-floorplan-part check-floorplan-part-routed check-floorplan-top check-scan-part check-scan-top \
         check-clock-part check-clock-flat check-flat-timing check-tm2 check-spares-part check-spares-top check-tests \
-        check-spares-top-test top-masks-test
+        check-spares-top-test top-masks-test flat-timing-base
 
 check-floorplan-part: build/part/3_place.odb
 	$(CHECK) check_floorplan $(CHECK_ODB) scripts/checks/check_floorplan.py part build/part/3_place.odb
@@ -369,6 +369,10 @@ check-clock-flat:
 
 check-flat-timing:
 	$(CHECK) flat_timing python3 scripts/checks/flat_timing.py
+
+# The same on release 1.3's top, for the metal-only change's comparison
+flat-timing-base:
+	$(CHECK) flat_timing python3 scripts/checks/flat_timing.py --top-folder $(BASE_TOP) --out build/checks/flat_timing_base
 
 check-tm2:
 	$(CHECK) check_tm2 $(CHECK_ODB) scripts/checks/check_tm2.py --db build/part/6_final.odb --db build/top/6_final.odb --gds build/part/6_final.gds --gds build/top/6_final.gds

@@ -282,9 +282,52 @@ parasitics in place of their views, over both modes and the three corners. Power
      - \-, 0.280%
      - 0.26%, 0.28%
 
-The other flat figures of T5 are setup +2.571 and +3.469 ns in the functional mode at the typical
-and fast corners, +0.706, +3.559 and +5.190 ns in the shift mode, and hold +0.212 and +0.122 ns at
-the slow and typical corners of both modes.
+The next table gives every flat figure of T5, each mode at each corner, beside release 1.3's.
+Release 1.3's figures come from ``make flat-timing-base``, the same check on the top rebuilt under
+build/base with the same partition, on T5's build tree at the commit that adds the target. Its worst
+figures equal R28's final report (+0.422 and +0.053 ns).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Mode and corner
+     - Setup, release 1.3 (ns)
+     - Setup, T5 (ns)
+     - Hold, release 1.3 (ns)
+     - Hold, T5 (ns)
+   * - functional, slow
+     - +0.422
+     - +0.369
+     - +0.212
+     - +0.212
+   * - functional, typical
+     - +2.570
+     - +2.571
+     - +0.122
+     - +0.122
+   * - functional, fast
+     - +3.469
+     - +3.469
+     - +0.053
+     - +0.053
+   * - shift, slow
+     - +0.713
+     - +0.706
+     - +0.212
+     - +0.212
+   * - shift, typical
+     - +3.563
+     - +3.559
+     - +0.122
+     - +0.122
+   * - shift, fast
+     - +5.192
+     - +5.190
+     - +0.053
+     - +0.053
+
+Only the functional mode's setup at the slow corner moved by more than 20 ps.
 
 Setup moved by -53 ps, on R28's own worst path from ``access_address[0]`` to
 ``step_inc[9]``. Every cell of that path is unchanged; the path took 53 ps longer because two of

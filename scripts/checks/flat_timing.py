@@ -12,6 +12,7 @@ parser = argparse.ArgumentParser(prog="flat_timing")
 parser.add_argument("--targets", default=checklib.TARGETS)
 parser.add_argument("--out", default="build/checks/flat_timing")
 parser.add_argument("--threads", type=int, default=4)
+parser.add_argument("--top-folder", help="the top's netlist and parasitics from this folder, for a base")
 arguments = parser.parse_args()
 
 HERE = os.path.dirname(os.path.abspath(__file__))
@@ -21,6 +22,10 @@ def main(report):
     targets = checklib.load_targets(arguments.targets)
     kit = targets["kit"]
     flat = targets["flat"]
+    if arguments.top_folder:
+        flat["top_netlist"] = os.path.join(arguments.top_folder, os.path.basename(flat["top_netlist"]))
+        flat["top_spef"] = {corner: os.path.join(arguments.top_folder, os.path.basename(path))
+                            for corner, path in flat["top_spef"].items()}
     os.makedirs(arguments.out, exist_ok=True)
 
     design = {"SESSION_KIND": "flat", "SESSION_TOP_DESIGN": targets["top"]["design"],

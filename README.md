@@ -127,6 +127,7 @@ the release run R28. Later commits change run records and documents alone. Other
 | `make part-final`, `make top-final` | a level to GDS |
 | `make views` | the partition's abstract and timing views into views/acq_part |
 | `make check-flat-timing`, `make check-clock-flat` | flat timing, insertion delay and skew across both levels |
+| `make flat-timing-base` | flat timing of release 1.3's top under build/base, for the metal-only change's comparison |
 | `make tables` | regenerate rtl/acq_tables_pkg.sv from scripts/generate_tables.py |
 | `make part-pins` | regenerate flow/part/pins.tcl, the partition's pin places, from release 1.2's abstract |
 | `make check-spares-part`, `make check-spares-top` | the spare groups of a routed level: mix, area share, reach, ties, clocks and fixed places |
