@@ -172,8 +172,8 @@ and the bench run (``+test=NAME``) or flow run that covers it.
        alone and all together, set an enable after its flag, clear by W1C and by the enable,
        raise an overrun while idle and during an acquisition, write ``IRQ_ENABLE`` byte lane by
        byte lane, reset bit 2 and read the new ``ID``, and sign-off's ``equiv`` and ``rtl``
-       checks of the metal-only change against this RTL (runs R30 and R31), with the bench at
-       the top of the ECO'd layout's sign-off run (R31)
+       checks of the metal-only change against this RTL (runs R30, R31 and R32), with the bench
+       at the top of the ECO'd layout's sign-off and release runs (R31 and R32)
 
 Every fix is in ``doc/plan.rst`` or ``doc/interface.rst``, and no finding was left without one.
 A later change of the architecture is reviewed in the same way, and its cases are added to this

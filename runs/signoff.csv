@@ -21,13 +21,13 @@ acq_top,bench_sweep_cycles,262682
 acq_top,cell_area_um2,327828
 acq_top,core_area_um2,8.68169e+06
 acq_top,die_area_um2,8.76766e+06
-acq_top,excepted_endpoints,1636
+acq_top,excepted_endpoints,1637
 acq_top,exceptions,22
 acq_top,hold_slack_ns,0.070944
 acq_top,max_delays_ns,8
 acq_top,period_ns,8.695
-acq_top,power_mw,129.815
-acq_top,setup_slack_ns,0.42156
-acq_top,synth_cells,12080
-acq_top,timed_endpoints,14381
-acq_top,wire_length_um,1.53831e+06
+acq_top,power_mw,129.817
+acq_top,setup_slack_ns,0.368646
+acq_top,synth_cells,12117
+acq_top,timed_endpoints,14387
+acq_top,wire_length_um,1.54298e+06

@@ -33,17 +33,19 @@ reading of the kit's antenna deck finds one gate of its top over the ratio, whic
 passes (open items). Later commits set a diode there in the top's repair rounds (run R29) and
 are in no release.
 
-**Release 1.4, built, not yet signed off.** Change C-1 of the design review adds an interrupt on
-`STATUS.SAMPLE_OVERRUN` (`IRQ_ENABLE[2]`) and makes `ID` read `0x41435132` ("ACQ2"), built in
-metal alone on release 1.3's routed top from 13 of its spare cells. The specification, RTL, model
-and bench are at commit `037f42d`. Run R31 ([runs/r31_metal_eco_route.rst](runs/r31_metal_eco_route.rst))
-routed the change with every other net held, on release 1.3's top rebuilt from its own commit:
-only Metal1, Via1, Metal2, Via2 and Metal3 changed, `[frozen]` passed with no cell added, removed,
-resized or moved and 42 nets rerouted, and flat setup and hold read +0.369 ns and +0.053 ns. The
-top's sign-off run of R31, started at commit `4fef33c`, passed every check it had ended, `equiv`,
-`rtl`, `frozen`, `slack`, `lvs` and the bench among them, but drc had not ended, so release 1.4 has no
-SIGNOFF PASS and no release run yet (section "Release 1.4"). Release 1.3 (commit `edc6b21`) stays
-the block to hand off.
+**Release 1.4, release bars passed, the top's sign-off run not yet ended.** Change C-1 of the
+design review adds an interrupt on `STATUS.SAMPLE_OVERRUN` (`IRQ_ENABLE[2]`) and makes `ID` read
+`0x41435132` ("ACQ2"), built in metal alone on release 1.3's routed top from 13 of its spare
+cells. The specification, RTL, model and bench are at commit `037f42d`. Run R32
+([runs/r32_release.rst](runs/r32_release.rst)), a clean clone of commit `3690550`, ran `make
+signoff`, which built release 1.3's top from its own commit, made the change on it and judged
+both levels. Only Metal1, Via1, Metal2, Via2 and Metal3 changed, with no cell added, removed,
+resized or moved, and flat setup and hold read +0.369 ns and +0.053 ns. The partition's sign-off
+run, `make record-part`, `make record-top`, `make release` (both levels SIGNOFF PASS under the
+release bars), `make handoff` and `make rules-report` passed. The top's own sign-off run of `make
+signoff`, the one that runs the kit's extra decks, had not ended at this commit, so release 1.4 is
+not yet the block to hand off (section "Release 1.4"). Release 1.3 (commit `edc6b21`) stays the
+block to hand off until it ends in SIGNOFF PASS.
 
 Release 1.2 is run R25: one `make signoff`, end to end, built both levels from a clean clone of
 commit `5a6a804`, and `signoff run` ended in SIGNOFF PASS at both levels, under the release bars
@@ -180,26 +182,32 @@ Yosys with read_slang, Verilator 5, Icarus Verilog 13, KLayout and the IHP SG13G
 
 ## Release 1.4
 
-Release 1.4 is not released. Its layout is trial T5 of run R31, built at commit `4fef33c` with
-the hand-off fix of `48b8b2b`: the stage `metal_eco` (flow/top/metal_eco.tcl, the patch
-flow/top/metal_eco_1_4.tcl, flow/top/metal_eco_route.py and flow/top/metal_eco_check.tcl) rewires
-13 spares of release 1.3's final top, routes the 40 touched nets on Metal2 and Metal3 in a
-scratch database in which every other net is held as special wires, and copies the new wires
-back. Release 1.3's top is built first by its own commit `edc6b21` under build/base (`make
-base-database`), and a clone without that commit stops there. The partition is release 1.3's,
-unchanged. The diodes that commit `2857cf5` sets in the top's repair rounds change base layers
-and stay out of this release: they are off unless `TOP_PARTITION_DIODES = 1`, and release 1.4
-builds no repair round.
+Release 1.4 is the metal-only change of run R31, built by run R32 from a clean clone of commit
+`3690550`: the stage `metal_eco` (flow/top/metal_eco.tcl, the patch flow/top/metal_eco_1_4.tcl,
+flow/top/metal_eco_route.py and flow/top/metal_eco_check.tcl) rewires 13 spares of release 1.3's
+final top, routes the 40 touched nets on Metal2 and Metal3 in a scratch database in which every
+other net is held as special wires, and copies the new wires back. Release 1.3's top is built
+first by its own commit `edc6b21` under build/base (`make base-database`), and a clone without that
+commit stops there. The partition is release 1.3's, unchanged. The diodes that commit `2857cf5`
+sets in the top's repair rounds change base layers and stay out of this release: they are off
+unless `TOP_PARTITION_DIODES = 1`, and release 1.4 builds no repair round.
 
-The table gives each level's state at R31.
+`make signoff` ran from 03:09 by the machine's clock in a build folder that started empty, and was
+left unchanged while it ran. `make record-top` followed once the partition's sign-off run had
+ended, and `make release-top`, `make record-part` and `make release-part` ran beside the top's
+sign-off run on the same databases. R32's databases equal R31's trial T5: the top's final DEF byte
+for byte, and both GDS files apart from their header dates. The table gives each level's state.
 
-| Level | `signoff run` | Rules report | State |
-|---|---|---|---|
-| `acq_part` | SIGNOFF PASS, 31 checks | rules 1, 2 and 3 pass | release 1.3's partition, built again |
-| `acq_top` | 28 checks passed, drc not ended: no verdict | rules 1, 2 and 3 pass | built and judged in part, not signed off |
+| Level | `signoff run` | `--release` | Rules report | State |
+|---|---|---|---|---|
+| `acq_part` | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 31 checks | rules 1, 2 and 3 pass | release 1.3's partition, built again |
+| `acq_top` | not ended (the kit's extra decks) | SIGNOFF PASS, 32 checks | rules 1, 2 and 3 pass | signed off under the release bars |
 
-The rules report page of R31, as `make rules-report` wrote it, is
-[runs/r31_rules_report.txt](runs/r31_rules_report.txt); it equals R28's line for line.
+The release run of the top ran the kit's front-end, back-end and wells decks with no marker, and
+its notes say that the kit's extra rules are not run for a release of over 10,000 cells. The
+top's sign-off run runs them; in R31 every extra deck but the two latch-up decks had ended with no
+marker. The rules report page of R32 equals R31's,
+[runs/r31_rules_report.txt](runs/r31_rules_report.txt), line for line.
 
 - Changed masks: Metal1, Via1, Metal2, Via2 and Metal3 (`make top-masks`). Every front-end
   layer and Via3 to TopMetal2 are unchanged, and `[frozen]` holds them.
@@ -208,16 +216,12 @@ The rules report page of R31, as `make rules-report` wrote it, is
   one left off.
 - Timing against R28: flat setup +0.369 ns (R28 +0.422, release 1.0's bar +0.301), flat hold
   +0.053 ns (+0.053, bar +0.036), flat insertion 2.172 ns and skew 0.248 ns (2.171 and 0.250, R21's
-  2.305 and 0.263). Power 129.82 mW (129.81) and IR drop 0.28% on VSS (0.280%).
+  2.305 and 0.263). Power 129.82 mW (129.81) and IR drop 0.28% on VSS (0.280%). The R31 record
+  gives every mode and corner beside release 1.3's (`make flat-timing-base`) and the cause of the
+  one move over 20 ps.
 - `make antenna-strict` reads no top gate over 200; R28's `wire4507` at 257.6 is gone.
-
-The release run is planned in two parts, since the builds take about 2.5 hours and the top's
-sign-off about four more after the partition's. In a clean clone of the release commit, with
-build/ a link to an empty folder under /var/cache, the first part is `make part-build
-top-database top-build`. The second, on the same build folder, is `make signoff`, which then
-finds the builds current and runs the judged steps alone, followed by `make record-part`, `make
-record-top`, `make release`, `make handoff` and `make rules-report`. The build folder must
-survive between the two parts.
+- The first release clone, of commit `74ea68e`, stopped after a minute on a race inside the step
+  `part-build`, which `3690550` removes (R32 record, section 1).
 
 ## Release 1.3
 
@@ -346,22 +350,25 @@ against R25, whose databases were not kept.
 
 [signoff/pending](signoff/pending) holds no row: no check misses. The open items are these.
 
-- Release 1.4 has a routed layout with Metal4 and above unchanged (run R31), but no SIGNOFF PASS
-  at the top, since the top's sign-off run of R31 had not ended its drc, and no release run.
+- Release 1.4 passed `signoff run --release` at both levels and the partition's sign-off run
+  (run R32), but the top's own sign-off run of R32, which runs the kit's extra decks, had not
+  ended at this commit.
+- Releases 1.0 to 1.2 were not built again from their commits on this machine, and of release
+  1.3 only the top was (R31, as release 1.4's base).
 
 - None of the 544 diodes beside partition pins is needed by the top's antenna check in R28, which
   now sees the partition's gate areas. All 544 stay in the layout, since taking them out needs a
   new build and sign-off of the top (R28 record, section 5).
-- The kit's antenna deck, with a driver's diffusion credited only at the layers where it has
-  joined the gate's net (`make antenna-strict`), reads 257.6 against 200 on one gate of R28's top,
-  `wire4507`. The second repair round put that buffer behind `u_part2`'s `scan_out[0]`, whose
-  driver reaches its Metal2 pin only through Metal4, and left the net's diode behind it.
-  `signoff`'s antenna check and the kit's deck as shipped pass it. Three gates inside each
-  partition's SRAMs read 200.6 to 209.1 (R28 record, section 5). Commit `2857cf5` makes each
-  repair round set a diode beside such a gate. Run R29 tried it on R28's databases: three diodes,
-  no top gate over 200, flat setup +0.449 ns and hold +0.053 ns, but no sign-off run
-  ([runs/r29_partition_diodes.rst](runs/r29_partition_diodes.rst)). It needs a clean build and
-  sign-off of the top before a release takes it.
+- The kit's antenna deck, with a driver's diffusion credited only at the layers where it has joined
+  the gate's net (`make antenna-strict`), reads 257.6 against 200 on one gate of R28's top,
+  `wire4507`, which release 1.4 mends in metal (no top gate over 200 in R32). The second repair
+  round put that buffer behind `u_part2`'s `scan_out[0]`, whose driver reaches its Metal2 pin only
+  through Metal4, and left the net's diode behind it. `signoff`'s antenna check and the kit's deck
+  as shipped pass it. Three gates inside each partition's SRAMs read 200.6 to 209.1 (R28 record,
+  section 5). Commit `2857cf5` makes each repair round set a diode beside such a gate. Run R29 tried
+  it on R28's databases: three diodes, no top gate over 200, flat setup +0.449 ns and hold +0.053
+  ns, but no sign-off run ([runs/r29_partition_diodes.rst](runs/r29_partition_diodes.rst)). It needs
+  a clean build and sign-off of the top before a release takes it.
 - The top's spare clock leaves are aligned on the estimate from global routes, and only
   `make check-clock-flat` judges them after routing (R28 record, section 10).
 - Surviving mutants are listed in [tb/survivors.rst](tb/survivors.rst).
