@@ -111,7 +111,8 @@ It runs the bench, coverage (90% of lines and branches) and mutants at both leve
 pipeline assertions, the partition flow through placement with its floorplan, scan and rule
 checks, the top's placement on the committed partition views, `signoff run --early` on each
 level, the clock pin phase check on the partition's tree stage, and the bad-input tests of the
-project's own checks. It passed in a clean clone with an empty HOME in 1,538 s at commit
+project's own checks. It passed in a clean clone with an empty HOME in 1,202 s at commit
+`ed4c3b3`, which holds R32's record, beside the top's sign-off run of R32, in 1,538 s at commit
 `d194a47`, which holds release 1.4's metal-only stage, beside the top's sign-off run of R31 and
 at a lower priority, in 1,516 s at commit `54df6c4`, and in 1,280 s at commit `7782e48`, beside
 the release run R28. Later commits change run records and documents alone. Other targets:
