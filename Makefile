@@ -484,11 +484,16 @@ SIGNOFF_STEPS  = part-build top-database top-build signoff-part signoff-top part
                  check-spares-part check-spares-top check-spares-top-test top-masks top-masks-test \
                  top-netlist-compare antenna-strict fourstate
 
-.PHONY: signoff signoff-steps signoff-part signoff-top part-build top-database top-build
+.PHONY: signoff signoff-summary signoff-steps signoff-part signoff-top part-build top-database top-build
 signoff:
 	@rm -rf $(SIGNOFF_STEP) && mkdir -p $(SIGNOFF_STEP)
 	@$(MAKE) --no-print-directory -j $(SIGNOFF_JOBS) signoff-steps
-	@failed=$$(grep -l fail $(SIGNOFF_STEP)/*.result | xargs -r -n1 basename | sed 's/\.result$$//' | tr '\n' ' '); \
+	@$(MAKE) --no-print-directory signoff-summary
+
+# The steps' results. grep finds no failed step when all passed, and its
+# status of 1 must not end the recipe under pipefail.
+signoff-summary:
+	@failed=$$({ grep -l fail $(SIGNOFF_STEP)/*.result || true; } | xargs -r -n1 basename | sed 's/\.result$$//' | tr '\n' ' '); \
 	count=$$(ls $(SIGNOFF_STEP)/*.result | wc -l); \
 	if [ "$$count" -ne $(words $(SIGNOFF_STEPS)) ]; then echo "signoff: $$count of $(words $(SIGNOFF_STEPS)) steps ran"; exit 1; fi; \
 	if [ -n "$$failed" ]; then echo "signoff: failed: $$failed"; exit 1; fi; \

@@ -65,8 +65,8 @@ partition is reused on its own.
 ---------------
 
 Release 1.4 is change C-1 of the design review, made in metal alone on release 1.3's routed top
-from its spare cells (run R31) and built by its release run R32. It passed the release bars at
-both levels, and its state is listed in the README. The chip sees three changes, given in the table. Everything else at the block's
+from its spare cells (run R31) and built by its release run R32, which signed it off at both
+levels. The chip sees three changes, given in the table. Everything else at the block's
 edge, the pins, the outline, the straps, the reserved tracks and the timing at the pins, is as in
 release 1.3.
 

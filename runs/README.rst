@@ -448,7 +448,7 @@ held. R32 is the clean build of release 1.4.
      - `R32 <r32_release.rst>`_
    * - R32
      - acq_top
-     - release 1.4 ``3690550``, metal-only change, release bars passed, rules passed
+     - release 1.4 ``3690550``, metal-only change, SIGNOFF PASS, release bars passed, rules passed
      - +0.369
      - 0
      - +0.071

@@ -31,7 +31,8 @@ its inputs had been judged. The steps ran in this order.
 2. ``make record-top`` ran once the partition's sign-off run had ended with SIGNOFF PASS (05:03 to
    05:20), beside the top's sign-off run.
 3. ``make release-top`` ran beside the top's sign-off run, on the same databases (05:24 to 05:48).
-4. ``make record-part`` (05:24 to 06:06) and then ``make release-part`` ran beside them.
+4. ``make record-part`` (05:24 to 06:06) and then ``make release-part`` (06:06 to 06:28) ran
+   beside them.
 5. ``make handoff`` and ``make rules-report`` ran from 06:03 to 06:07.
 
 These are the steps of ``make signoff``, ``make record-top``, ``make record-part``, ``make
@@ -69,8 +70,8 @@ The table gives each step of ``make signoff`` with its start and end by the mach
      - SIGNOFF PASS, 31 checks
    * - ``signoff-top``
      - 04:59
-     - open
-     - open
+     - 09:11
+     - SIGNOFF PASS, 32 checks
    * - every own step of ``SIGNOFF_STEPS``
      - 03:09
      - 05:17
@@ -111,7 +112,7 @@ The table gives each ``signoff run`` of this run.
      - SIGNOFF PARTIAL (drc left out by the target), 30 passed, 16 figures written
    * - top, sign-off
      - ``make signoff``
-     - open
+     - SIGNOFF PASS, 32 passed; rebuilt and faults not applicable
    * - top, release bars
      - ``make release-top``
      - SIGNOFF PASS, 32 passed; rebuilt and faults not applicable
@@ -121,12 +122,14 @@ The table gives each ``signoff run`` of this run.
        written
    * - partition, release bars
      - ``make release-part``
-     - open
+     - SIGNOFF PASS, 31 passed; frozen, levels and faults not applicable
 
 The release run of the top ran the kit's front-end, back-end and wells decks, with no marker.
 Its ``drc`` notes say that the kit's extra rules were not run, since the release has over 10,000
-cells, and that density was not checked. The top's sign-off run of ``make signoff`` runs the
-extra decks, the latch-up deck among them, which took about 230 minutes in R28.
+cells, and that density was not checked. The top's sign-off run of ``make signoff`` ran the
+extra decks too. Every deck ended with no marker, and ``drc`` took 15,078 s, most of it in the
+extra deck 4, which ran from 05:13 to 09:10 on one thread. Its notes say that density was not
+checked, in this run as in the release run.
 
 ``make record-part`` wrote the partition's rows of ``runs/signoff.csv`` with the values that they
 already held. ``make record-top`` changed six of the top's rows in ``runs/signoff.csv`` from release 1.3's. The
@@ -199,9 +202,21 @@ list gives 767 spares, 13 of them used with their functions and 754 free, and th
 the mask report and the chain lengths of section 5. ``make rules-report`` passed all three rules at
 both levels, and its page equals R31's (``runs/r31_rules_report.txt``) line for line.
 
-7. Open
+7. The end of ``make signoff``
+=============================
+
+Every one of the 27 steps of ``make signoff`` recorded pass in build/signoff_steps, but the
+command itself ended with make's status 2 and without its last line. The recipe that reads the
+results runs under ``-eu -o pipefail``, and its ``grep -l fail`` finds nothing when every step
+passed and then returns 1, which ended the recipe. No earlier release met it, since R28 ran the
+steps from a driver script and R25 ran before the Makefile set ``pipefail``. The Makefile now
+reads the results in the target ``signoff-summary``, which ``make signoff`` calls last, and a
+grep that finds nothing no longer ends it. Run on this run's results, it printed ``signoff: every step
+passed``. On a copy with one step's result set to fail it printed ``signoff: failed: top-masks``,
+and on a copy with one result removed ``signoff: 26 of 27 steps ran``, both with status 2.
+
+8. Open
 =======
 
-* The top's sign-off run of ``make signoff``, with the kit's extra decks, had not ended at this
-  record's commit.
-* The partition's release run had not ended at this record's commit.
+* ``make signoff`` with the fixed summary has not run end to end. Its steps are unchanged.
+* Density was not checked by ``signoff``'s drc at the top, as its notes say.

@@ -28,24 +28,23 @@ own check, and pass `signoff run --release` (31 checks each). The top's own `sig
 on R28's databases with the configuration of commit `edc6b21`, which sets `patience = 5` in
 signoff/acq_top.toml: the kit's latch-up deck runs flat on one thread for more than 180 minutes on
 this top, and two runs at the default time-out stopped in it. Nothing that the build reads differs
-between the two commits. Release 1.3 (commit `edc6b21`) is the block to hand off. A stricter
+between the two commits. Release 1.3 (commit `edc6b21`) was the block to hand off until release 1.4. A stricter
 reading of the kit's antenna deck finds one gate of its top over the ratio, which `signoff`
 passes (open items). Later commits set a diode there in the top's repair rounds (run R29) and
 are in no release.
 
-**Release 1.4, release bars passed, the top's sign-off run not yet ended.** Change C-1 of the
+**Release 1.4 is run R32** ([runs/r32_release.rst](runs/r32_release.rst)). Change C-1 of the
 design review adds an interrupt on `STATUS.SAMPLE_OVERRUN` (`IRQ_ENABLE[2]`) and makes `ID` read
 `0x41435132` ("ACQ2"), built in metal alone on release 1.3's routed top from 13 of its spare
-cells. The specification, RTL, model and bench are at commit `037f42d`. Run R32
-([runs/r32_release.rst](runs/r32_release.rst)), a clean clone of commit `3690550`, ran `make
-signoff`, which built release 1.3's top from its own commit, made the change on it and judged
-both levels. Only Metal1, Via1, Metal2, Via2 and Metal3 changed, with no cell added, removed,
-resized or moved, and flat setup and hold read +0.369 ns and +0.053 ns. The partition's sign-off
-run, `make record-part`, `make record-top`, `make release` (both levels SIGNOFF PASS under the
-release bars), `make handoff` and `make rules-report` passed. The top's own sign-off run of `make
-signoff`, the one that runs the kit's extra decks, had not ended at this commit, so release 1.4 is
-not yet the block to hand off (section "Release 1.4"). Release 1.3 (commit `edc6b21`) stays the
-block to hand off until it ends in SIGNOFF PASS.
+cells. The specification, RTL, model and bench are at commit `037f42d`. A clean clone of commit
+`3690550` ran `make signoff`, which built release 1.3's top from its own commit, made the change
+on it and judged both levels. Only Metal1, Via1, Metal2, Via2 and Metal3 changed, with no cell
+added, removed, resized or moved, and flat setup and hold read +0.369 ns and +0.053 ns. Both
+levels end in SIGNOFF PASS (the partition with 31 checks, the top with 32) and pass `signoff run
+--release`, all three rules and every own step; `make handoff` and `make rules-report` passed.
+`make signoff` itself ended with status 2 after every step had passed, on a fault of its last
+recipe that the Makefile now mends (section "Release 1.4"). Release 1.4 is the block to hand
+off; its build inputs are those of `3690550`.
 
 Release 1.2 is run R25: one `make signoff`, end to end, built both levels from a clean clone of
 commit `5a6a804`, and `signoff run` ended in SIGNOFF PASS at both levels, under the release bars
@@ -120,6 +119,7 @@ the release run R28. Later commits change run records and documents alone. Other
 | Target | What it does |
 |---|---|
 | `make signoff` | both levels to GDS side by side, `signoff run` on each (the top's after the partition's) and every own check; each step's result and log in build/signoff_steps |
+| `make signoff-summary` | the verdict of `make signoff` from the step results in build/signoff_steps, which `make signoff` prints last |
 | `make record-part`, `make record-top` | after `make signoff`, the figures of each level into runs/signoff.csv (`signoff run --record`; the top's run leaves out drc, whose figure is not recorded) |
 | `make release` | after the record, `signoff run --release` on both levels |
 | `make handoff` | the hand-off views of both levels, read back by their tools (section "Hand-off") |
@@ -201,13 +201,17 @@ for byte, and both GDS files apart from their header dates. The table gives each
 
 | Level | `signoff run` | `--release` | Rules report | State |
 |---|---|---|---|---|
-| `acq_part` | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 31 checks | rules 1, 2 and 3 pass | release 1.3's partition, built again |
-| `acq_top` | not ended (the kit's extra decks) | SIGNOFF PASS, 32 checks | rules 1, 2 and 3 pass | signed off under the release bars |
+| `acq_part` | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 31 checks | rules 1, 2 and 3 pass | release 1.3's partition, built again, signed off |
+| `acq_top` | SIGNOFF PASS, 32 checks | SIGNOFF PASS, 32 checks | rules 1, 2 and 3 pass | signed off by `signoff` and under the manufacturability rules |
 
 The release run of the top ran the kit's front-end, back-end and wells decks with no marker, and
 its notes say that the kit's extra rules are not run for a release of over 10,000 cells. The
-top's sign-off run runs them; in R31 every extra deck but the two latch-up decks had ended with no
-marker. The rules report page of R32 equals R31's,
+top's sign-off run ran them too, with no marker; its drc took 15,078 s. Every one of the 27 steps
+of `make signoff` recorded pass, but the command ended with status 2 and without its last line:
+the recipe that reads the results ran under `pipefail`, where a `grep` that finds no failed step
+returns 1. The target `signoff-summary` now reads them; on R32's results it printed `signoff:
+every step passed`, and it fails on a copy with one step failed or missing. `make signoff` with
+that fix has not run end to end. The rules report page of R32 equals R31's,
 [runs/r31_rules_report.txt](runs/r31_rules_report.txt), line for line.
 
 - Changed masks: Metal1, Via1, Metal2, Via2 and Metal3 (`make top-masks`). Every front-end
@@ -351,9 +355,9 @@ against R25, whose databases were not kept.
 
 [signoff/pending](signoff/pending) holds no row: no check misses. The open items are these.
 
-- Release 1.4 passed `signoff run --release` at both levels and the partition's sign-off run
-  (run R32), but the top's own sign-off run of R32, which runs the kit's extra decks, had not
-  ended at this commit.
+- `make signoff` with the fixed summary (`signoff-summary`) has not run end to end; R32's
+  command ended with status 2 after all its steps passed (R32 record, section 7).
+- `signoff`'s drc notes that density was not checked at the top.
 - Releases 1.0 to 1.2 were not built again from their commits on this machine, and of release
   1.3 only the top was (R31, as release 1.4's base).
 
