@@ -155,7 +155,8 @@ and the bench run (``+test=NAME``) or flow run that covers it.
        the update, so the register can take some new bits and keep some old ones.
      - serious
      - The foreign reset reaches each half through a two-flop synchroniser and clears the whole
-       half synchronously. The 400 ns minimum reset length covers it (interface, section 9).
+       half synchronously. The minimum reset length, at least 400 ns and at least four periods
+       of the slowest of the three clocks, covers it (interface, section 9).
      - ``+test=reset_apb`` and ``+test=reset_core``, a foreign reset at every cycle of a
        register write and read, and ``+test=reset_random``, the resets at 400 ns alone and
        together from a random start state

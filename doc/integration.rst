@@ -716,11 +716,12 @@ arrivals from sign-off.
 ----------
 
 Each domain has its own active-low reset, asserted asynchronously and released through a
-synchroniser in its own clock. Each reset is held low for at least 400 ns with all three clocks
-running, alone or with the others in any order. The slowest clearing it must cover takes 122 ns
-in ``fe_clk``, 60 ns in ``apb_pclk`` and 26 ns in ``core_clk`` (``doc/interface.rst``,
-section 9.2). The table gives what each reset does alone, and ``doc/interface.rst``, section 9,
-gives every case.
+synchroniser in its own clock. Each reset is held low for at least 400 ns and for at least four
+periods of the slowest of the three clocks, with all three clocks running, alone or with the
+others in any order. The slowest clearing it must cover is that of a handshake half in the far
+clock, three periods of that clock and one more edge for a metastable first stage
+(``doc/interface.rst``, section 9.2). The table gives what each reset does alone, and
+``doc/interface.rst``, section 9, gives every case.
 
 .. list-table::
    :header-rows: 1
@@ -730,17 +731,17 @@ gives every case.
      - Minimum low
      - Alone
    * - ``core_rst_n``
-     - 400 ns
+     - 400 ns, and four periods of the slowest clock
      - Clears the ``core_clk`` logic of the top and the partitions at once, so every register
        takes its reset value and ``SAMPLE_COUNT`` is 0. A sample in flight is dropped, APB
        accesses made meanwhile complete with ``apb_pslverr = 1``, and ``irq`` falls two
        ``apb_pclk`` edges after assertion.
    * - ``apb_presetn``
-     - 400 ns
+     - 400 ns, and four periods of the slowest clock
      - Clears the APB slave, its half of the handshake and ``irq``. The core registers keep their
        values, and an acquisition goes on.
    * - ``fe_rst_n``
-     - 400 ns
+     - 400 ns, and four periods of the slowest clock
      - Clears the sample capture and its half of the handshake. ``SAMPLE_COUNT`` keeps its
        value, a sample not yet written is dropped, and acquisitions go on.
 
@@ -751,10 +752,12 @@ The block was signed off on the following conditions at its pins.
 
 - Each clock runs no faster than its frequency in section 5.1, in each mode, and reaches the pin
   from a driver like ``sg13g2_buf_4``.
+- A clock may stop and restart outside a reset, and the handshakes with its domain wait while it
+  is stopped.
 - Clock jitter at the pins stays within the 0.26 ns setup and 0.05 ns hold uncertainty that the
   constraints give every clock.
-- Each reset is asserted for at least 400 ns with all three clocks running. Its release may fall
-  anywhere in the clock cycle.
+- Each reset is asserted for at least 400 ns and for at least four periods of the slowest of the
+  three clocks, with all three clocks running. Its release may fall anywhere in the clock cycle.
 - In the functional mode ``scan_mode`` and ``scan_en`` are 0 and static. Neither mode times a
   change of them.
 - In the shift mode the reset synchronisers are bypassed, so the tester moves a reset only while

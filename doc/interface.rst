@@ -68,10 +68,12 @@ APB4 requires.
 Every register lives in ``core_clk``. An access crosses to it with a four-phase request and
 acknowledge over held address, write data, strobes and read data, and is performed in one core
 cycle, called its commit cycle below. ``apb_pready``, ``apb_pslverr`` and ``apb_prdata`` are
-registered, and ``apb_pready`` is 1 for one cycle at the end of every access. At the nominal clocks
-an access that finds the handshake idle has 4 or 5 wait states. An access whose setup phase
-directly follows the previous access's ``apb_pready`` finds the handshake still returning to idle
-and has 5 to 7. A master must not rely on any count.
+registered, and ``apb_pready`` is 1 for one cycle at the end of every access and 0 at all other
+times. At the nominal clocks an access that finds the handshake idle has 4 or 5 wait states. An
+access with three or more idle ``apb_pclk`` cycles before its setup phase finds the handshake idle,
+and any other access has 4 to 7. An access whose setup phase directly follows the previous
+access's ``apb_pready`` finds the handshake still returning to idle and has 5 to 7. A master must
+not rely on any count.
 
 A write changes only the bytes whose ``apb_pstrb`` bit is set. A read has no side effect. Bits
 that the map below does not list read 0 and ignore writes. A write to a read-only field is
@@ -204,7 +206,8 @@ request. The core half writes the held sample to the ring when ring writes are n
 acknowledges, and the front-end half is idle again once it has seen the acknowledge fall. At the
 nominal clocks one handshake takes 6 ``fe_clk`` cycles, so the input takes at most one sample in 6
 ``fe_clk`` cycles. A sample presented while the half is busy is dropped, and the next sample taken
-carries the overrun flag. When the core writes a flagged sample it sets ``STATUS.SAMPLE_OVERRUN``.
+carries the overrun flag. When the core writes a flagged sample it sets ``STATUS.SAMPLE_OVERRUN``
+one cycle after the write.
 Several drops in a row give one flag.
 
 The core writes the sample of index ``n = SAMPLE_COUNT`` to ring bank ``n % 4`` at address
@@ -223,9 +226,9 @@ at 0 is accepted, and at the edge that ends the next cycle BUSY rises and DONE, 
 and SWEEP_INDEX are cleared. START_IGNORED and SAMPLE_OVERRUN keep their values.
 
 The sequencer then runs the start checks of the plan, section 4.1. For a configuration that passes
-check 1 they end 78 + 3*avg_shift cycles after the commit cycle, and a failing check sets ERROR at
-the end of that cycle. In the next cycle the sequencer's registered copy of ``SAMPLE_COUNT``,
-which lags the register by one cycle, is read once for check 5 and for the origin, and unless check 5 fails ``WINDOW_START`` takes ``W_0`` at the end of that cycle. When
+check 1 they end 78 + 3*avg_shift cycles after the commit cycle, and for one that fails check 1,
+74 + 3*avg_shift to 80 + 3*avg_shift cycles after it. A failing check sets ERROR at the end of
+that cycle. In the next cycle the sequencer's registered copy of ``SAMPLE_COUNT``, which lags the register by one cycle, is read once for check 5 and for the origin, and unless check 5 fails ``WINDOW_START`` takes ``W_0`` at the end of that cycle. When
 sweep ``i`` ends, ``SWEEP_CYCLES`` takes its length, ``SWEEP_INDEX`` takes ``i + 1`` and, for a
 later sweep, ``WINDOW_START`` takes ``W_(i+1)``, all at the same edge. A START that fails a check,
 or that is ignored while BUSY, leaves ``WINDOW_START`` unchanged.
@@ -435,7 +438,7 @@ The table gives the outcome wherever two requests can meet on one address or res
        later, and no record is sent.
    * - ABORT while a record is offered
      - The abort waits until that record is transferred, then ends the acquisition with
-       ``ERROR`` and ``ABORTED``. No further record is offered.
+       ``ERROR`` and ``ABORTED`` one cycle after the transfer. No further record is offered.
    * - ABORT that acts in the cycle in which the eighth record is transferred
      - The record is transferred, and the acquisition ends with ``ERROR`` and ``ABORTED`` one
        cycle later. DONE is not set.
@@ -451,10 +454,11 @@ The table gives the outcome wherever two requests can meet on one address or res
 ----------------
 
 Each reset is asserted asynchronously at any time, alone or together with the others in any
-order, and held low for at least 400 ns with all three clocks running. Its own domain is cleared
-asynchronously at once. After release, the domain's own logic leaves reset two rising edges of its
-clock later, or three when the release meets the first stage's setup window. No port accepts a
-transfer while the logic behind it is in reset. SRAM contents are never cleared.
+order, and held low for at least 400 ns and for at least four periods of the slowest of the three
+clocks, with all three clocks running. Its own domain is cleared asynchronously at once. After
+release, the domain's own logic leaves reset two rising edges of its clock later, or three when
+the release meets the first stage's setup window. No port accepts a transfer while the logic
+behind it is in reset. SRAM contents are never cleared.
 
 Each half of a handshake sees the other domain's reset through an ``acq_sync`` in its own clock.
 That synchroniser is set to 1 (running) by its own domain's reset. It goes low two of its own
@@ -467,13 +471,19 @@ falls, so an APB access ends with ``apb_pslverr = 1`` and a sample is dropped.
 9.2 Minimum length
 ------------------
 
-The slowest clearing that a reset must complete is that of a handshake half in ``fe_clk``. The
-reset passes the two flops of that half's ``acq_sync``, which takes up to two ``fe_clk`` periods
-since the first edge can come a full period after assertion, and the clear acts at the next edge.
-That is at most 3 x 40.69 = 122 ns. The same path takes at most 3 x 20 = 60 ns in ``apb_pclk`` and
-3 x 8.695 = 26 ns in ``core_clk``. The 400 ns minimum (about 10 ``fe_clk``, 20 ``apb_pclk`` and 46
-``core_clk`` cycles) covers the slowest case more than three times over, which leaves room for an
-extra edge after a metastable first stage.
+The slowest clearing that a reset must complete is that of a handshake half in the far clock,
+the other domain's clock. The reset passes the two flops of that half's ``acq_sync``, which takes
+up to two periods of the far clock since the first edge can come a full period after assertion,
+and the clear acts at the next edge. That is three periods of the far clock, and a metastable first
+stage adds one more edge, so the clear takes at most four periods. The reset must cover it before
+its own domain leaves reset, or a half in that domain finds the far half's stale request or
+acknowledge.
+
+The minimum length is therefore the longer of 400 ns and four periods of the slowest of the three
+clocks. At the nominal clocks three periods take 3 x 40.69 = 122 ns in ``fe_clk``,
+3 x 20 = 60 ns in ``apb_pclk`` and 3 x 8.695 = 26 ns in ``core_clk``, and 400 ns (about 10
+``fe_clk``, 20 ``apb_pclk`` and 46 ``core_clk`` cycles) governs. Four periods govern when the
+slowest clock runs below 10 MHz.
 
 9.3 Each reset alone
 --------------------
@@ -491,12 +501,13 @@ free, either outcome is correct and a testbench accepts both.
      - Clears all ``core_clk`` logic in the top and the partitions at once. The sequencer is idle,
        ``SAMPLE_COUNT`` is 0, every register takes its reset value, the sorter and the detection
        link are cleared, and every partition's pass engine, map pipeline and readout are cleared.
-       The front-end half is cleared at its third ``fe_clk`` edge, and a sample in flight is
-       dropped. The APB half is cleared at its third ``apb_pclk`` edge. An access whose
-       acknowledge the APB half had already seen ends normally, and every other access in flight
-       or made during the reset completes with ``apb_pslverr = 1`` and ``apb_prdata = 0``. A write
-       cut this way may or may not have been committed, and the reset clears its register in
-       either case. ``irq`` falls two ``apb_pclk`` edges after assertion.
+       The front-end half, its pending overrun flag included, is cleared at its third
+       ``fe_clk`` edge, and a sample in flight is dropped. The APB half is cleared at its third
+       ``apb_pclk`` edge. An access whose acknowledge the APB half had already seen ends
+       normally, and every other access in flight or made during the reset completes with
+       ``apb_pslverr = 1`` and ``apb_prdata = 0``. A write cut this way may or may not have been
+       committed, and the reset clears its register in either case. ``irq`` falls two
+       ``apb_pclk`` edges after assertion.
    * - ``apb_presetn``
      - Clears the APB slave, the APB half of the register handshake and the ``irq`` register at
        once. The core half is cleared at its third ``core_clk`` edge. A write already committed
