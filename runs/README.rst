@@ -19,7 +19,8 @@ of release 1.3, whose top was finished on a later commit. R27 is a clean build w
 on the spare clock buffers of its repair rounds, and R28 is the clean build of release 1.3. R29
 tries the partition diodes of the repair rounds on R28's databases. R30 holds the trials of
 release 1.4's metal-only change on release 1.3's top, and R31 routes it with every other net
-held. R32 is the clean build of release 1.4.
+held. R32 is the clean build of release 1.4, and R33 builds it again with ``make signoff`` end to
+end.
 
 .. list-table::
    :header-rows: 1
@@ -456,6 +457,26 @@ held. R32 is the clean build of release 1.4.
      - 0
      - \-
      - `R32 <r32_release.rst>`_
+   * - R33
+     - acq_part
+     - release 1.4 ``cc8d88a``, built again, SIGNOFF PASS, release bars passed, rules passed
+     - +1.208
+     - 0
+     - +0.053
+     - 0
+     - 0
+     - 479,764
+     - `R33 <r33_make_signoff.rst>`_
+   * - R33
+     - acq_top
+     - release 1.4 ``cc8d88a``, built again, SIGNOFF PASS, release bars passed, rules passed
+     - +0.369
+     - 0
+     - +0.071
+     - \-
+     - 0
+     - \-
+     - `R33 <r33_make_signoff.rst>`_
 
 2. Figures that are not runs
 ============================

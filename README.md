@@ -43,8 +43,11 @@ added, removed, resized or moved, and flat setup and hold read +0.369 ns and +0.
 levels end in SIGNOFF PASS (the partition with 31 checks, the top with 32) and pass `signoff run
 --release`, all three rules and every own step; `make handoff` and `make rules-report` passed.
 `make signoff` itself ended with status 2 after every step had passed, on a fault of its last
-recipe that the Makefile now mends (section "Release 1.4"). Release 1.4 is the block to hand
-off; its build inputs are those of `3690550`.
+recipe that the Makefile now mends (section "Release 1.4"). Run R33
+([runs/r33_make_signoff.rst](runs/r33_make_signoff.rst)) built release 1.4 again from a clean
+clone of commit `cc8d88a`: `make signoff` ended with status 0 and every step passed, `make
+release` passed at both levels after it, and the databases equal R32's. Release 1.4 is the block
+to hand off; its build inputs are those of `3690550`.
 
 Release 1.2 is run R25: one `make signoff`, end to end, built both levels from a clean clone of
 commit `5a6a804`, and `signoff run` ended in SIGNOFF PASS at both levels, under the release bars
@@ -210,9 +213,17 @@ top's sign-off run ran them too, with no marker; its drc took 15,078 s. Every on
 of `make signoff` recorded pass, but the command ended with status 2 and without its last line:
 the recipe that reads the results ran under `pipefail`, where a `grep` that finds no failed step
 returns 1. The target `signoff-summary` now reads them; on R32's results it printed `signoff:
-every step passed`, and it fails on a copy with one step failed or missing. `make signoff` with
-that fix has not run end to end. The rules report page of R32 equals R31's,
-[runs/r31_rules_report.txt](runs/r31_rules_report.txt), line for line.
+every step passed`, and it fails on a copy with one step failed or missing. The rules report page
+of R32 equals R31's, [runs/r31_rules_report.txt](runs/r31_rules_report.txt), line for line.
+
+Run R33 built release 1.4 again on a new machine from a clean clone of commit `cc8d88a`, whose
+build inputs are those of `3690550`. `make signoff` ran from 17:26 to 21:14 by the machine's
+clock and ended with status 0 and `signoff: every step passed`. Both levels end in SIGNOFF PASS
+(31 and 32 checks), and the top's drc ran the kit's extra decks with no marker in 9,606 s. `make
+record-top` and `make record-part` ran beside the top's sign-off run and left runs/signoff.csv
+unchanged. `make release` ran after `make signoff` had ended and passed at both levels, and `make
+handoff` and `make rules-report` passed. The final DEF files equal R32's byte for byte, the GDS
+digests equal R32's, and every own check read R32's figures again.
 
 - Changed masks: Metal1, Via1, Metal2, Via2 and Metal3 (`make top-masks`). Every front-end
   layer and Via3 to TopMetal2 are unchanged, and `[frozen]` holds them.
@@ -355,8 +366,8 @@ against R25, whose databases were not kept.
 
 [signoff/pending](signoff/pending) holds no row: no check misses. The open items are these.
 
-- `make signoff` with the fixed summary (`signoff-summary`) has not run end to end; R32's
-  command ended with status 2 after all its steps passed (R32 record, section 7).
+- `make record-top` and `make record-part` ran beside the top's sign-off run in R32 and R33,
+  not after `make signoff` had ended. R33 ran `make release` after it.
 - `signoff`'s drc notes that density was not checked at the top.
 - Releases 1.0 to 1.2 were not built again from their commits on this machine, and of release
   1.3 only the top was (R31, as release 1.4's base).
